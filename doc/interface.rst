@@ -1,0 +1,392 @@
+Minium-DBE interface
+====================
+
+Minium-DBE (``minium_dbe``) tracks every host write of an NVMe-over-fabrics target
+through two acknowledgments, a local one from the NAND back end and a remote one
+from the peer controller, and returns a completion for each write, FUA write and
+flush when the ordering rules below allow it. This document states what is seen
+at the ports and in the registers, fully enough to write a testbench from it.
+Field positions and codes are also in ``rtl/dbe_pkg.sv``.
+
+Ports
+-----
+
+Every port is sampled or driven by a flip-flop next to its pin. Valid/ready
+ports follow the usual rule: a transfer happens on a rising edge of the port's
+clock at which both valid and ready are high. A source holds valid and data
+until the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, 500 MHz, ``core_clk`` divided by two with rising edges aligned
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register-interface reset, active low
+   * - ``lane_rclk0`` .. ``lane_rclk3``
+     - in
+     - 1
+     -
+     - recovered lane clocks, 781.25 MHz, asynchronous to ``core_clk`` and to each other
+   * - ``lane0_rst_n`` .. ``lane3_rst_n``
+     - in
+     - 1
+     - async
+     - lane resets, active low
+   * - ``lane0_data`` .. ``lane3_data``
+     - in
+     - 32
+     - ``lane_rclkN``
+     - one lane word per lane clock, no valid bit
+   * - ``flit_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a flit is on ``flit_data`` this cycle; there is no ready
+   * - ``flit_data``
+     - out
+     - 128
+     - ``core_clk``
+     - forwarded flit, unchanged from the link
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - descriptor handshake
+   * - ``desc_data``
+     - in
+     - 96
+     - ``core_clk``
+     - descriptor
+   * - ``nack_valid``, ``nack_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - NAND-acknowledgment handshake
+   * - ``nack_data``
+     - in
+     - 24
+     - ``core_clk``
+     - NAND acknowledgment
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - completion handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - ``core_clk``
+     - completion
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data (below)
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - both 0 in functional mode, both 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 13, 13
+     - ``test_clk``
+     - scan chains; chains 0 to 7 are core, 8 is cfg, 9 to 12 are lanes 0 to 3
+
+The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. The scan ports exist in the RTL
+with ``scan_out`` driven low; the chains are stitched in the layout.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - context, returned in the completion
+   * - 38:32
+     - connection, 0 to 127
+   * - 40:39
+     - kind: 0 write, 1 FUA write, 2 flush, 3 reserved
+   * - 95:41
+     - not used by the engine, ignored
+
+A write or FUA write takes the connection's next sequence number, which then
+advances by one modulo 256. A flush takes no number. A descriptor of kind 3 is
+taken, discarded and counted in ``MALFORMED``.
+
+``desc_ready`` is high when the engine is enabled, not in reset and not sweeping,
+and the descriptor in the skid buffer can be accepted. It is held low by a full
+window (64 writes between the durable point and the next sequence number of the
+descriptor's connection, for a write or FUA write), a full barrier table (for a
+flush or FUA write) or a full context-bank queue. A descriptor that waits holds
+every later descriptor, whatever its connection.
+
+NAND acknowledgment
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - sequence number
+   * - 14:8
+     - connection
+   * - 23:15
+     - not used, ignored
+
+One NAND acknowledgment is taken every cycle that ``nack_ready`` is high.
+``nack_ready`` is low only in core reset and during the sweep that follows it.
+While the engine is disabled, acknowledgments are taken, discarded and counted in
+``DISABLED_DISCARDS``. An acknowledgment whose sequence number is not inside the
+connection's window (from the durable point up to, not including, the next
+sequence number) is discarded and counted in ``NACK_REJECTS``. A repeated
+acknowledgment inside the window changes nothing.
+
+Completion
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - context of the write, FUA write or flush
+   * - 38:32
+     - connection
+   * - 46:39
+     - sequence number of the write or FUA write; for a flush, the connection's next sequence number when it was taken (its position)
+   * - 48:47
+     - kind: 0 write, 1 FUA write, 2 flush
+   * - 63:49
+     - zero
+
+Completion rules, per connection:
+
+* A write completes once its remote acknowledgment has been taken. Its local
+  acknowledgment is not needed.
+* A FUA write completes once it and every older write of its connection hold
+  both acknowledgments.
+* A flush completes once every write taken before it on its connection holds
+  both acknowledgments. A flush on a connection with nothing outstanding
+  completes without any acknowledgment.
+* Every write, FUA write and flush completes exactly once, unless a plain
+  write's completion is lost under the stall rule below.
+* A barrier completion (FUA or flush) leaves after the completion of every plain
+  write that it covers and whose remote acknowledgment has been taken.
+* Apart from these rules the order is free: completions of different
+  connections may leave in any order, and the plain completions of one
+  connection leave in the order their remote acknowledgments were taken.
+
+Durable point
+-------------
+
+Each connection has a durable point D, the oldest sequence number that does not
+yet hold both acknowledgments, or the next sequence number when all do. Sequence
+numbers are compared modulo 256 within the window: s is older than t when
+(t - s) mod 256 is between 1 and 64. A barrier at position p is released when
+(D - p) mod 256 < 128, that is when D has reached or passed p.
+
+Lane framing
+------------
+
+Each lane carries 32-bit words, one per lane clock. Word k of lane N is bits
+32N+31 to 32N of flit k, so lane 0 carries bits 31:0 and lane 3 bits 127:96. The
+lane clocks share the peer's frequency, within 100 ppm of 781.25 MHz, and each
+has its own phase and jitter. The lanes can be skewed against each other by up
+to DESKEW_DEPTH words (12 words, 15.36 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Recognized by
+     - Action
+   * - idle
+     - all 128 bits zero
+     - dropped
+   * - alignment
+     - every lane word equal to its marker, ``32'hB5C3A6F0 | N`` on lane N
+     - dropped, used for alignment
+   * - acknowledgment
+     - bits 127:124 = 4'h2 and a good CRC
+     - remote acknowledgment of connection bits 118:112, sequence number bits 111:104; not forwarded
+   * - any other
+     - good CRC
+     - forwarded unchanged on ``flit_data``
+   * - bad CRC
+     - CRC mismatch on a flit that is not idle or alignment
+     - dropped and counted in ``CRC_ERRORS``
+
+The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021), preset to
+0xFFFF, not reflected and not inverted, shifted in over flit bits 127 down to
+16, most significant bit first. Bits 15:0 hold it. The peer sends an alignment
+flit every few hundred flits. Data flits use kind 4'h1 in bits 127:124; kind
+4'hB is never sent in a data flit, so an alignment flit never equals one.
+
+Alignment. Out of lock, each lane is searched for its marker. When all four
+lanes have shown their marker within DESKEW_DEPTH words of each other, the deskew
+aligns them and waits for a second alignment flit. If that one arrives aligned,
+the link is locked and flits are forwarded from the next flit on. While locked,
+a marker on fewer than four lanes of one flit is payload and is ignored. The lock
+is dropped, and counted in ``LOCK_LOSSES``, only when every lane has shown its
+marker within the last DESKEW_DEPTH flits and no flit in that span had all four.
+
+Flit latency. A forwarded flit leaves ``flit_valid`` exactly 6 core cycles after
+the elastic-buffer read of its last-arriving lane word, whatever the skew.
+
+Acknowledgment latency. Without contention, a completion released by a remote
+acknowledgment leaves ``cpl_valid`` 9 core cycles after the CRC check of the
+acknowledgment flit.
+
+Stall rule
+----------
+
+The flit path cannot stall, so remote acknowledgments that cannot complete while
+``cpl_ready`` is low wait in a 32-entry queue, and completions in a 16-entry FIFO.
+Let the backlog B be the number of completions owed (remote acknowledgments of
+plain writes, and released barriers) minus the completions taken at the port.
+While B stays at or below 48, no completion is lost, however the stalls are
+spread. When an acknowledgment arrives with the queue full, it is still applied
+(its remote bit is written and the durable point advances), but its plain
+completion is lost, counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
+Barrier completions are never lost; they wait in the barrier table.
+
+Registers
+---------
+
+The registers are reached over AXI4-Lite on ``cfg_clk``. Addresses are byte
+addresses of 32-bit registers; address bits 1:0 are ignored. Reads of unlisted
+addresses return zero, and writes to them or to read-only registers are ignored,
+all with response OKAY. Counters are 32 bits, saturate at all ones and are
+cleared by a core reset or by CONTROL.CLEAR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D440100
+   * - 0x004
+     - ``CONTROL``
+     - W1S, W1
+     - bit 0 ENABLE: writing 1 sets it, writing 0 has no effect, and only a core reset clears it. Bit 1 CLEAR: writing 1 clears every counter and ``LOST_INFO``; reads 0. Both need byte strobe 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0 enable, bit 1 sweeping, bit 2 link locked, bits 15:8 barrier-table entries in use, bits 23:16 highest entries in use since the last clear
+   * - 0x010
+     - ``CRC_ERRORS``
+     - RO
+     - flits dropped for a bad CRC
+   * - 0x014
+     - ``LOCK_LOSSES``
+     - RO
+     - times the link lock was dropped
+   * - 0x018
+     - ``DISABLED_DISCARDS``
+     - RO
+     - NAND acknowledgments and acknowledgment flits discarded while disabled (both in one cycle count two)
+   * - 0x01C
+     - ``NACK_REJECTS``
+     - RO
+     - NAND acknowledgments outside their window
+   * - 0x020
+     - ``RACK_REJECTS``
+     - RO
+     - remote acknowledgments outside their window or repeated
+   * - 0x024
+     - ``LOST_COMPLETIONS``
+     - RO
+     - plain completions lost under the stall rule
+   * - 0x028
+     - ``LINK_OVERFLOWS``
+     - RO
+     - words lost to a full elastic buffer or deskew FIFO
+   * - 0x02C
+     - ``MALFORMED``
+     - RO
+     - descriptors of kind 3
+   * - 0x030
+     - ``LOST_INFO``
+     - RO
+     - bit 31 valid, bits 14:8 connection, bits 7:0 sequence number of the first lost completion since the last clear
+
+The enable bit, counters and ``LOST_INFO`` are core-domain registers. The
+register interface holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+low while the core is in reset or sweeping. An access already taken when a core
+reset begins is answered with SLVERR and has no effect.
+
+Resets
+------
+
+Each reset is asserted and released on edges of its own clock through a
+synchronizer, and every clock named for a reset must run while it is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, with every lane clock running
+     - the core domain and the write side of every elastic buffer; the enable bit, counters and ``LOST_INFO``
+   * - ``laneN_rst_n``
+     - 16 ``lane_rclkN`` cycles, with ``core_clk`` running
+     - lane N's receiver and elastic buffer, both sides, and the deskew, so the link realigns
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - the AXI4-Lite interface; the engine keeps running
+
+After a core reset the engine sweeps its bitmaps and pointers, which takes 128
+cycles, and then stays disabled until software sets ENABLE. While disabled,
+``desc_ready`` is low, and NAND acknowledgments and acknowledgment flits are
+taken, discarded and counted. Software sets ENABLE only after quiescing the back
+end and the peer, so that no acknowledgment from before the reset remains. The
+ready and valid outputs of each port fall one cycle before the logic behind them
+enters reset and rise no earlier than it leaves, so no port takes a transfer
+while that logic is in reset. A lane reset alone drops the lock; flits already
+past the deskew still leave.
