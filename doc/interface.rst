@@ -267,7 +267,9 @@ aligns them and waits for a second alignment flit. If that one arrives aligned,
 the link is locked and flits are forwarded from the next flit on. While locked,
 a marker on fewer than four lanes of one flit is payload and is ignored. The lock
 is dropped, and counted in ``LOCK_LOSSES``, only when every lane has shown its
-marker within the last DESKEW_DEPTH flits and no flit in that span had all four.
+marker within the last DESKEW_DEPTH flits and no flit in that span had all four,
+or when a lane's deskew FIFO overruns, which means the lanes have slipped by more
+than the FIFO holds.
 
 Flit latency. A forwarded flit leaves ``flit_valid`` exactly 6 core cycles after
 the elastic-buffer read of its last-arriving lane word, whatever the skew.
@@ -344,7 +346,7 @@ cleared by a core reset or by CONTROL.CLEAR.
    * - 0x028
      - ``LINK_OVERFLOWS``
      - RO
-     - words lost to a full elastic buffer or deskew FIFO
+     - words lost to a full elastic buffer or deskew FIFO (losses on several lanes in the same core cycle count once)
    * - 0x02C
      - ``MALFORMED``
      - RO

@@ -78,8 +78,8 @@ Link
      - read side N to deskew
      - elastic-buffer read register (cycle 0 of the flit path)
    * - ``lane_overflow``
-     - lane N (synchronized into core), deskew
-     - one pulse per word lost to a full buffer
+     - lane N to deskew
+     - lane-clock register that toggles once for every word lost to a full buffer, synchronized in the deskew by ``dbe_sync``
    * - ``flit_in_valid``, ``flit_in[127:0]``
      - deskew to flit stage
      - aligned flit, cycle 1; idle and alignment flits are not passed on while locked
@@ -89,6 +89,9 @@ Link
    * - ``lock_loss``
      - deskew to control
      - one-cycle pulse
+   * - ``link_overflow``
+     - deskew to control
+     - one-cycle pulse in a cycle in which a lane word was lost to a full elastic buffer or deskew FIFO
    * - ``rack_valid``, ``rack_conn[6:0]``, ``rack_seq[7:0]``
      - flit stage to merge
      - remote acknowledgment from a good acknowledgment flit, cycle 0 of the join (the CRC-check register)
@@ -132,6 +135,9 @@ Intake and context store
    * - ``malformed``
      - intake to control
      - one-cycle pulse
+   * - ``test_enable``
+     - top (``scan_en``) to intake, context store
+     - level; holds the clock gates of the sequence table and the bank queues open in scan shift
 
 Bank hash. The context of slot s of connection c is in bank
 ``s[3:0] ^ c[3:0] ^ {1'b0, c[6:4]}``, at address ``{c, s[4]}``, in the half
@@ -165,3 +171,100 @@ Join and control
    * - ``cfg_*``
      - control to and from the register block
      - register read data and write strobes, timed as a synchronous crossing (``cfg_clk`` is ``core_clk`` divided by two)
+
+Context store
+-------------
+
+Each of the sixteen banks is one ``fakeram_256x64`` with its own controller. The
+controller holds a queue of eight writes, each a 32-bit context with its word
+address and half. Only plain writes are stored, because a FUA write or flush
+keeps its context in the barrier table. Because the macro has no write mask, a queued write
+is applied by a merge: the word is read, every queued write to that word (either
+half) is laid over it, and the word is written back. The entries merged leave the
+queue together. A write that arrives for a word and half already in the queue
+replaces that entry's data, so the queue never holds two entries for one context.
+
+The macro's inputs come straight from flops, and ``ce_in`` is low in every cycle
+without an access. A completion read takes the macro ahead of the merge. It
+enters the macro's input flops at the end of its request cycle, the macro reads
+one cycle later, and the context is chosen in the following cycle and registered
+as ``ctx_rd_data``, three cycles after ``ctx_rd_valid``. The read data leaves the
+macro 218 ps after the clock (Liberty), and only a half select, the forward
+select and a 16-input OR stand between it and that register. Forwarding is
+decided in the cycle that the macro reads. It matches word and half against the
+queue, and the word alone against a merged word whose write-back is still waiting
+for the macro. A read returns every write presented up to and including its own
+request cycle.
+
+One merge runs at a time. Its read is issued in a cycle without a completion
+read, its data returns two cycles later and is merged straight into the
+write-data flops, and the write-back is issued in that cycle, or in the first
+later cycle without a completion read. The next merge can start in the cycle
+after, so a bank retires one write every three cycles, and each completion read
+to the bank delays that by a cycle. A write that misses the merge of its own word
+stays queued, and its own merge reads the word only after the write-back.
+
+``bank_ready`` is registered. It counts the entries in use after this cycle plus
+the write that the current ``bank_ready`` may still admit, and it is high while
+that total is below eight. The intake sends a write only after seeing the bank's
+``bank_ready`` high in the cycle before.
+
+Rate
+~~~~
+
+A bank that receives a write every cycle and no completion reads holds
+j + 1 - floor(j / 3) writes after the write of cycle j (from 0), and it stops
+admitting when that reaches seven with one more in flight. It therefore takes ten
+writes back to back. Because three more descriptors wait in the intake stages,
+the port sees its first stall after 13 or 14 descriptors. In general a bank takes
+up to 7 + floor((n - 1 - r) / 3) writes in any n consecutive cycles, where r is
+the number of completion reads to it in that time, without ever holding
+``desc_ready`` low.
+
+The bank hash decides how lockstep traffic lands. Write v(c) = c[3:0] ^ c[6:4]
+for connection c, so slot s of c is in bank s[3:0] ^ v(c). The sixteen values of
+v(c) each belong to eight connections. Consecutive writes of one connection go
+to sixteen different banks, and connections with different v(c) at the same slot
+go to different banks.
+
+One descriptor per cycle is guaranteed for these lockstep patterns, with
+completion reads at 0.78 per cycle spread over the banks:
+
+* up to sixteen connections with different v(c), at the same slot and sent in
+  turn in any order, for example connections 0 to 15, or 0, 16, ... 112. Each
+  bank gets at most one write in sixteen descriptors.
+* the eight connections of one v(c), for example 0, 17, 34, ... 119. Each round
+  puts eight writes into one bank and the next round moves to the next bank, and
+  eight is within the ten that a bank takes back to back.
+
+Beyond these, all 128 connections in lockstep still give each bank eight writes
+in 128 descriptors, but the order can place two runs of eight on one bank back to
+back where one round ends and the next begins. For example, with the connections
+of one v(c) sent together in order of v(c), round 7 ends with v(c) = 15 and round
+8 starts with v(c) = 0, and both runs go to bank 8. This happens once in sixteen
+rounds, and each time ``desc_ready`` is held low for about twenty cycles. A stream aimed at one bank runs at one
+write every three cycles, less one cycle for each completion read to that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern (writes only, reads at 0.78 per cycle spread)
+     - Descriptors
+     - Stall cycles
+     - Largest queue
+   * - connections 0, 16, ... 112 in lockstep
+     - 8,192
+     - 0
+     - 2
+   * - connections 0 to 15 in lockstep
+     - 8,192
+     - 0
+     - 2
+   * - all 128 in lockstep, the connections of one v(c) together
+     - 16,384
+     - 172
+     - 8
+   * - 128 writes into one bank
+     - 128
+     - 238
+     - 8
