@@ -283,13 +283,18 @@ Stall rule
 
 The flit path cannot stall, so remote acknowledgments that cannot complete while
 ``cpl_ready`` is low wait in a 32-entry queue, and completions in a 16-entry FIFO.
-Let the backlog B be the number of completions owed (remote acknowledgments of
-plain writes, and released barriers) minus the completions taken at the port.
-While B stays at or below 48, no completion is lost, however the stalls are
-spread. When an acknowledgment arrives with the queue full, it is still applied
-(its remote bit is written and the durable point advances), but its plain
-completion is lost, counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
-Barrier completions are never lost; they wait in the barrier table.
+Remote acknowledgments are applied in the order they were taken. Let the backlog
+B be the number of completions owed (remote acknowledgments of plain writes, and
+released barriers) minus the completions taken at the port, plus every other
+remote acknowledgment taken (of a FUA write, repeated, or outside its window)
+until a completion of a plain write acknowledged after it has been taken. While
+B stays at or below 48, no completion is lost, however the stalls are spread.
+When an acknowledgment arrives with the queue full, the oldest acknowledgment in
+the queue is applied at once (its remote bit is written and the durable point
+advances) and the new one joins the queue. The plain completion of the one
+applied is lost, counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
+Barrier completions are never lost; they wait in the barrier table. A released
+barrier takes the next free FIFO slot ahead of queued remote acknowledgments.
 
 Registers
 ---------
