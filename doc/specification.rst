@@ -208,11 +208,15 @@ fills on average.
 
 Stall bound. The remote-acknowledgment queue (32) and the completion FIFO (16)
 take up the acknowledgments that cannot complete while ``cpl_ready`` is low, so
-the backlog of completions owed, counted as acknowledgments and released
-barriers in and completions out, may reach 48 with nothing lost. At the full rate
-of 0.78 acknowledgments per cycle that is about 61 cycles of stall from empty,
-and the backlog then drains at 0.22 per ready cycle. The rule is therefore stated
-as a backlog and not as a stall length.
+the backlog of completions owed may reach 48 with nothing lost. The backlog counts
+plain acknowledgments and released barriers in and completions out, and also
+holds an acknowledgment that makes no completion (a FUA write's, a repeat, or one
+outside its window) until a later plain completion has left, because such an
+acknowledgment occupies a queue entry as long as the plain ones ahead of it. At
+the full rate of 0.78 acknowledgments per cycle, 48 is about 61 cycles of stall
+from empty, and the backlog then drains at only 0.22 per ready cycle. The rule is
+therefore stated as a backlog and not as a stall length: a consumer that stalls
+60 cycles, runs 20 and stalls again overflows on the second stall.
 
 Deskew depth. DESKEW_DEPTH is 12 words, within the 8 to 16 that the
 specification allows. It sets the tolerated skew at 15.36 ns.
