@@ -1,0 +1,261 @@
+Verification
+============
+
+The top-level testbench (``tb/minium_dbe_tb.sv``) drives every port of
+``minium_dbe`` and judges the design only from its ports and registers. It was
+written from the interface document, not from the RTL. A transaction-level
+reference model (``model/dbe_model_pkg.sv``) keeps what the engine must hold for
+each connection: the next sequence number, the durable point, both
+acknowledgment bits of every write in the window, the barrier entries, the plain
+completions owed in the order of their remote acknowledgments, and the counters
+and ``LOST_INFO`` as the registers must show them.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it does
+   * - Clocks
+     - ``core_clk`` from ``+period_ns``, ``cfg_clk`` toggled on every ``core_clk`` rising edge, four lane clocks at one frequency drawn within 100 ppm of 781.25 MHz, each with its own phase and a jitter of up to 10 ps per edge
+   * - Lane driver
+     - sends the peer's flit stream, word N of each flit on lane N, with each lane delayed by its own whole number of words (up to 11) plus its phase; idle, alignment, data and acknowledgment flits, and data or acknowledgment flits with a bad CRC
+   * - Peer
+     - queues a remote acknowledgment for every write and FUA write taken, after a mirror delay, and sends it as an acknowledgment flit; a bad copy is sent again later
+   * - NAND back end
+     - queues a NAND acknowledgment for every write and FUA write taken and offers one per cycle, optionally out of order, with repeats and out-of-window numbers
+   * - Descriptor source
+     - directed descriptors, or the workload generator below
+   * - Completion sink
+     - ``cpl_ready`` high, low, random or steered by the backlog; checks every completion against the model
+   * - Flit checker
+     - every forwarded flit must be the next data flit sent, unchanged, with a constant latency
+   * - Port checkers
+     - no handshake on any port while the logic behind it is in reset, ``desc_ready`` low while the engine is disabled, ``nack_ready`` low during the sweep, AXI readies low during a core reset and the sweep, completions held until taken
+   * - AXI4-Lite driver
+     - register reads and writes on ``cfg_clk``; after each phase every counter and ``LOST_INFO`` are compared with the model
+
+A flit counts as arrived when the last of its four words has been captured at
+the pins. The model takes a remote acknowledgment at that moment, which is
+earlier than the engine's CRC check. A NAND acknowledgment and a descriptor are
+taken exactly at their handshakes. The model is therefore never later than the
+engine, and every check below is written so that this lead can only make it
+more lenient, never wrong.
+
+The checks on completions are these. A plain completion must be owed (its
+remote acknowledgment has arrived) and must be the oldest one owed on its
+connection, in the order of the acknowledgment flits. A completion that is
+skipped counts as lost. A FUA or flush completion must match a barrier entry by
+connection, kind, number and context, and the durable point must have reached
+its position. Every plain write that it covers and whose remote acknowledgment
+has arrived must have completed before it, or else it counts as lost. At the
+end of each phase every window must be empty and every barrier completed.
+
+Losses are allowed only while the backlog may have passed 48. The model counts
+the backlog as in the stall rule: completions owed minus completions taken, plus
+remote acknowledgments that release nothing (FUA, repeated, outside the window)
+until a later plain completion is taken. Because the model takes remote
+acknowledgments early, its backlog is never below the engine's. A loss seen
+while the model's backlog never passed 48 fails the run. The first lost
+completion is the one whose acknowledgment flit came first, and ``LOST_INFO``
+must name it.
+
+Runs
+----
+
+Each run is one plusargs entry. The sign-off command adds ``+period_ns=1``.
+``+seed=N`` changes the random draws (lane skew and phases, mix, delays), which
+come from the bench's own generator, so every simulator draws the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - ``+test=workload``
+     - throughput figures, the lockstep pattern (DR-10), bad-CRC flits, repeated and out-of-window acknowledgments, reserved descriptor kinds, barrier-table peak (DR-5), flit and join latency
+   * - ``+test=ordering``
+     - write then flush and FUA then flush on one connection (DR-1); a flush on an idle connection and flushes inserted at 20 offsets around the scan of their connection (DR-2); 400 writes on connection 0 and 300 rounds on three connections of one bank with completions racing queued context writes (DR-3); out-of-order remote acknowledgments releasing four barriers and a plain completion in one scan on three connections at once (DR-4); a released FUA entry waiting behind plain completions while later writes with the same 8-bit numbers complete
+   * - ``+test=stall``
+     - ``cpl_ready`` low with a backlog of exactly 48 for 300 cycles, then repeated stalls that keep the backlog at or below 48, all without loss; then a backlog of 160, after which the windows drain, every barrier completes, the loss is counted and ``LOST_INFO`` names the first, a full window more is taken on that connection, and CONTROL.CLEAR clears the counters (DR-7)
+   * - ``+test=core_reset``
+     - three core resets in mid-traffic (32, 40 and 48 cycles); a register read issued during the reset waits for the sweep; stale acknowledgments before the enable are discarded and counted, and after it rejected (DR-8); ENABLE without byte strobe 0 and CONTROL.ENABLE=0 have no effect; a core reset at each of 8 core cycles after a register access was taken, with at least one SLVERR and the engine disabled after each (DR-6)
+   * - ``+test=lane_reset``
+     - each lane reset alone in mid-traffic with core traffic continuing, relock; a register-interface reset during a read, core traffic continuing, and a read in the first cycle after the release (DR-6)
+   * - ``+test=resets``
+     - from a random traffic state: every reset together at its minimum length; each lane and the register interface alone at their minimum lengths; the core alone at 32 cycles; a lane reset at each of 8 lane-cycle offsets (DR-6)
+   * - ``+test=skew``
+     - lane 3 trailing lane 0 by 15.0 ns (11 words and 0.92 ns), six episodes with lanes 1 and 2 moved by 0.21 and 0.43 ns each time (DR-9); data flits whose lane 1 or lanes 1 and 2 carry their marker while locked, which must be forwarded with the lock held; flit and join latency
+   * - ``+test=cases``
+     - the directed cases in ``tests/cases/cases.list``, each from its own core reset
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and every
+failed check calls ``$error``. A watchdog stops a run that hangs. ``+trace``
+prints every handshake, acknowledgment flit and completion.
+
+Directed cases
+--------------
+
+A case file (``tests/cases/*.case``) is a list of commands, one a line; the
+commands are described at ``run_case`` in ``tb/minium_dbe_tb_tests.svh``.
+Sequence numbers in a case count from the connection's next number when the case
+starts, so a case does not depend on the cases before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ``nack_after_descriptor``
+     - a NAND acknowledgment taken in the cycle after its descriptor is inside the window
+   * - ``protocol_overflow_order``
+     - a repeat reaching a full queue: write 16 lost, the rest in order, one rack reject
+   * - ``protocol_backlog_repeats``
+     - a repeat counts in the backlog, so the 49th acknowledgment loses write 16; the same without the repeat loses nothing
+   * - ``protocol_fua_alias``
+     - a released FUA entry waiting for the FIFO while plain write 272 reuses its number 16
+   * - ``protocol_barrier_starvation``
+     - a flush on an idle connection leaves after at most 16 other completions while a stream keeps the FIFO full
+   * - ``protocol_release_order``
+     - write 0 completes before a flush taken at each offset around its acknowledgment flit
+   * - ``protocol_bypass_last_write``
+     - a flush or FUA write taken at each offset after the last write's acknowledgment flit completes exactly once
+
+The protocol descriptions beside them (``protocol_*.txt``) also ask that the
+durable point never moves backwards, which cannot be seen at the ports.
+
+Workload and figures
+--------------------
+
+The workload run first sends 24 isolated writes (NAND acknowledgment first,
+remote acknowledgment 100 ns later) to measure the join latency. It then offers
+16,000 descriptors, one in every cycle, with ``cpl_ready`` high. The mix per
+descriptor is 70% write, 8% FUA write, 22% flush and 0.05% reserved kind. A
+quarter of the descriptors go in rounds of eight to the lockstep group,
+connections 0x00, 0x11, ... 0x77, whose bank hash ``c[3:0] ^ {0, c[6:4]}`` is
+zero, so a round of eight writes at one slot lands in a single context bank. A
+round uses one kind for all eight, which keeps the group on one slot. The rest
+go to the other 120 connections at random. A connection is only chosen with
+fewer than 56 writes in its window, and a barrier only while the model holds
+fewer than 62 barrier entries; otherwise a write is offered instead, and the
+number of such substitutions is printed. The peer answers every write after
+20 ns and sends acknowledgment flits at the full lane rate, with an alignment
+flit every 256 flits. The NAND back end answers after 10 to 40 ns, out of order
+within four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``desc_per_kcycle``
+     - 1000 times the descriptors taken, divided by the cycles from the first offer of the burst to the handshake of its last descriptor
+   * - ``nack_per_kcycle``
+     - 1000 times the NAND acknowledgments taken during the burst, divided by the cycles in which ``nack_valid`` was high
+   * - ``rack_per_kflit``
+     - 1000 times the acknowledgment flits of the burst whose acknowledgment was seen to join (the plain completion, or the FUA completion, of that write left the port), divided by the good acknowledgment flits of the burst, repeats and out-of-window ones excluded
+   * - ``cpl_per_kflit``
+     - 1000 times the completions of every kind taken from the arrival of the first acknowledgment flit to that of the last, both moved later by the shortest join latency, divided by the acknowledgment flits in the burst
+   * - ``barrier_peak_entries``
+     - STATUS bits 23:16 read after the burst
+   * - ``flit_latency_cycles``
+     - the longest time, in whole core cycles rounded up, from the capture of the last word of a data flit at the pins to the edge that loads ``flit_valid``
+   * - ``join_latency_cycles``
+     - the same from the last word of an isolated acknowledgment flit to the edge that loads ``cpl_valid`` with its completion
+
+Because a FUA write and a flush also complete, ``cpl_per_kflit`` is above 1000
+when the engine keeps up (about 1280 at the stated mix). The flit latency must
+stay within one core cycle plus the lane jitter across all flits, which is the
+synchronizer uncertainty of the last lane. The join latency, less the flit
+latency, must be 5 or 6 cycles (9 cycles after a CRC check in cycle 2 or 3 of the
+receive path, against 6 for a flit).
+
+Stated bounds
+-------------
+
+These bounds are the bench's own, since the interface document gives none. A
+flush on an idle connection must complete within 32 cycles of being taken. A
+flush taken while the scan of its connection is in flight must complete within
+48 cycles of the later of its handshake and the arrival of the acknowledgment
+flit that makes it durable.
+
+Running
+-------
+
+The bench reads ``rtl/dbe_pkg.sv``, ``model/dbe_model_pkg.sv``, the RTL, the
+macro models in ``macros/`` and ``tb/minium_dbe_tb.sv``, with ``tb`` on the
+include path. ``tb/files.f`` lists them for the simulator, which runs it in four
+states with ``--top minium_dbe_tb`` and a seed. In Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 +incdir+tb --top-module minium_dbe_tb \
+     rtl/dbe_pkg.sv model/dbe_model_pkg.sv rtl/*.sv macros/*.v tb/minium_dbe_tb.sv
+   obj_dir/Vminium_dbe_tb +test=workload +period_ns=1
+
+The clock mux and clock gate instantiate kit cells (``INVx1_ASAP7_75t_R``,
+``AO22x2_ASAP7_75t_L``, ``ICGx1_ASAP7_75t_R``). Outside the sign-off command
+their models must be added to the file list, and the kit has no Verilog model
+of the LVT cell.
+
+Results
+-------
+
+On the RTL, in Verilator with ``+period_ns=1`` and seed 1, after one build of
+83 s on two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``test=workload``
+     - pass
+     - 1.9 s
+   * - ``test=ordering``
+     - fail, a write taken into a full window
+     - 0.3 s
+   * - ``test=stall``
+     - pass
+     - 0.8 s
+   * - ``test=core_reset``
+     - fail, DISABLED_DISCARDS one short after a core reset
+     - 0.2 s
+   * - ``test=lane_reset``
+     - pass
+     - 0.6 s
+   * - ``test=resets``
+     - fail, as core_reset
+     - 0.2 s
+   * - ``test=skew``
+     - pass
+     - 3.8 s
+   * - ``test=cases``
+     - fail, early NAND acknowledgment rejected
+     - 0.1 s
+
+Verilator stops at the first ``$error``, so a failing run is short. The misses
+are listed in ``tb/pending``. Workload figures: ``desc_per_kcycle`` 1000,
+``nack_per_kcycle`` 1000, ``rack_per_kflit`` 1000, ``cpl_per_kflit`` 1150,
+``barrier_peak_entries`` 62 (with 1,410 barriers of the 16,000 descriptors
+offered as writes instead, because the table was near full),
+``flit_latency_cycles`` 11 (9.5 to 10.5 ns) and ``join_latency_cycles`` 17
+(15.3 to 16.2 ns).
+
+Not covered
+-----------
+
+- Anything inside the design: the durable point itself, the exact cycle of the
+  CRC check, the bank queues and the bypass are judged only through their
+  effect at the ports.
+- The exact 6-cycle flit latency after the elastic-buffer read, which cannot be
+  seen at the ports; only its constancy is checked.
+- Scan shift and test mode, which stay at 0.
+- ``LINK_OVERFLOWS`` and ``LOCK_LOSSES`` are checked to stay at 0 in the runs
+  without resets; no run overflows a buffer or drops the lock on purpose.
+- Counter saturation at all ones.
+- Acknowledgment flits are never sent across a reset; a lane reset loses only
+  data flits, which the checker then allows to be missing.
