@@ -6,6 +6,22 @@ module dbe_clock_mux (
   output logic clk
 );
 
-  assign clk = test_mode ? test_clk : func_clk;
+  // Kit cells, so that case analysis on test_mode cuts the other clock in timing.
+  // Synthesis builds a plain mux with a consensus term, through which both clocks
+  // reach the registers in either mode.
+  logic func_select;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(test_mode),
+    .A2(test_clk),
+    .B1(func_select),
+    .B2(func_clk),
+    .Y(clk)
+  );
 
 endmodule

@@ -1,0 +1,63 @@
+# minium_dbe: synthesis, layout and checks. tools/README.rst names the tool behind each step.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := minium_dbe
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Slow corner (SS, 0.63 V, 100 C). LVT comes first because it gives the flops.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export SLOW_LIBERTY
+
+LAYOUT_DIR := $(BUILD)/layout
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/checks.mk
+
+.PHONY: check early ci model signoff
+
+# Sign-off checks
+check:
+	signoff run $(CONFIG) --only lock,design,bench
+
+$(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
+
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/placed_netlist.tcl flow/settings.tcl
+	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ \
+	  openroad -no_init -no_splash -exit scripts/placed_netlist.tcl > $(LAYOUT_DIR)/3_place_netlist.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/3_place_netlist.log; exit 1; }
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+ci: check place equivalence early check_floorplan
+
+signoff: synth
+	signoff run $(CONFIG)
+
+# Own checks, outside CI. Each prints its verdict, and -k lets every one run.
+.PHONY: own-checks
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+signoff: own-checks
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi

@@ -1,0 +1,94 @@
+# Placement stage: first placement, scan chains, timed placement and repair at the slow corner
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count 8
+
+set out_dir $::env(LAYOUT_DIR)
+file mkdir $out_dir/reports
+
+load_lefs
+load_libraries
+read_db $out_dir/2_floorplan.odb
+read_sdc $::env(LAYOUT_SDC)
+set_layer_parasitics
+set_timing_derate -late $derate_late
+set_timing_derate -early $derate_early
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# First placement, only to order the scan chains
+global_placement -density $place_density -random_seed $place_seed
+source $flow_dir/scan_stitch.tcl
+
+# Timed placement of the stitched netlist
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# Checks
+# Every instance placed, every macro legal, every supply pin on its net
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "$unplaced instances are not placed"
+}
+
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] is outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro [$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+write_sdc $out_dir/3_place.sdc
+set report_stage 3_place
+source $flow_dir/report.tcl
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $out_dir/reports/3_place_paths.rpt
+report_design_area

@@ -1,0 +1,61 @@
+# Routing stage: global route, repair on routed estimates, fill, detailed route
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count 8
+
+set out_dir $::env(LAYOUT_DIR)
+file mkdir $out_dir/reports
+
+load_lefs
+load_libraries {slow fast}
+read_db $out_dir/4_cts.odb
+set_layer_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+read_constraints_behind_tree
+set_timing_derate -late $derate_late
+set_timing_derate -early $derate_early
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
+
+# Global route and repair on its estimates
+global_route -congestion_report_file $out_dir/reports/5_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_congestion_incremental.rpt
+
+# Fill
+# Fill goes in ahead of detailed routing, so that the router sees its shapes.
+# Each threshold flavor needs its own fillers, because they differ in implant.
+set fillers {}
+foreach flavor $threshold_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
+
+# Save
+write_db $out_dir/5_route.odb
+write_def $out_dir/5_route.def
+write_sdc $out_dir/5_route.sdc
+write_verilog $out_dir/5_route.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report_stage 5_route
+source $flow_dir/report.tcl
+report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow > $out_dir/reports/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast > $out_dir/reports/5_route_hold.rpt

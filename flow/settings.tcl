@@ -1,0 +1,174 @@
+# Layout settings for minium_dbe, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavors {L R SL}
+set cell_lefs {}
+foreach flavor $threshold_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set site asap7sc7p5t
+
+# Slow corner: SS, 0.63 V, 100 C
+set slow_libs {}
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set derate_late 1.05
+set derate_early 0.95
+
+# Fast corner for hold: FF, 0.77 V, 25 C
+set fast_libs {}
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib*]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Cells the repairs must not pick. The x1p and xp sizes are too weak for
+# this kit's pin access, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# Outline. Leave core_width and core_height empty to size the core from the
+# netlist, and fill them in when the outline is frozen.
+set core_width ""
+set core_height ""
+set target_utilization 0.52
+set aspect_ratio 2.0
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set m4_pitch 0.048
+
+# Lane regions against the west edge, lane 0 to the north
+set lane_region_width 20.0
+set lane_region_height 30.0
+set lane_sync_width 4.32
+set lane_sync_height 10.8
+# Instances of each lane region and of the synchronizer region beside it,
+# with N standing for the lane number
+set lane_members {u_laneN.* u_laneN_reset_sync.* u_laneN_clock_mux.*}
+set lane_sync_members {u_eb_readN.* u_laneN_reset_seen.*}
+
+# Macros
+set bank_channel 9.0
+# Abutted banks put one's M4 supply stripes 0.07 um from the other's
+# obstruction, under the 0.072 um that wide M4 needs.
+set bank_pair_gap 0.108
+set bank_row_end 4.5
+# A register file brings 210 pins to its west edge on a 0.144 um pitch.
+# With 8.6 um between them, the router left 450 faults at those edges.
+set regfile_channel 17.28
+set macro_halo 1.08
+set pin_keepout_width 0.192
+
+# Pins: the share of an edge that each interface takes, west to east on the
+# north and south edges
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_third 0.3333
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Scan
+set core_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# First stage of dbe_sync and dbe_reset_sync, by the wrappers' register name
+set sync_first_stage {\.meta($|[^A-Za-z0-9_])}
+
+# Placement
+set place_density 0.62
+set place_seed 7
+set setup_margin 0
+set hold_margin 0
+
+# Clock tree
+# LVT buffers throughout, and clock wires estimated on M5, which is where
+# the tree is routed (19 ohm/um against the kit's 51 for any clock wire)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set sink_cluster_size 20
+set sink_cluster_diameter 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 30
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set global_route_adjustment 0.25
+
+# Library loading for every stage. From the clock tree on, the fast
+# corner is loaded beside the slow one for hold.
+proc load_libraries {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Behind the tree, the SDC's port delays count from the mean clock arrival
+# at the registers. Its at_mean_arrival finds that only when told that the
+# tree stands, so the SDC is read again.
+proc read_constraints_behind_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc set_layer_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops any drop analysis.
+  # These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
