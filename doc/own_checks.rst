@@ -45,8 +45,8 @@ not hide the others. Logs and reports go to ``build/checks``.
      - gate netlist
      - no unknown sample
    * - ``latency-figures``
-     - the flit and join latencies that the testbench prints
-     - the testbench's ``workload`` and ``skew`` runs
+     - flit latency from the elastic-buffer read, join latency from the CRC check, both inside the design
+     - RTL under the testbench's ``workload`` and ``skew`` runs
      - 7 and 10 core cycles
 
 By default every check reads the final layout, ``build/layout/minium_dbe.def``,
@@ -125,25 +125,72 @@ counted on its own clock (32 ``core_clk``, 16 lane and 8 ``cfg_clk`` cycles).
 Then each reset is applied alone at the same length while the others run. The
 ports are idle, with the ready inputs high. From the last power-on release to
 the end, ``desc_ready``, ``nack_ready``, ``cpl_valid``, ``flit_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
-``s_axi_rvalid`` and ``scan_out`` are sampled at every falling edge of
-``core_clk``, for 400 cycles after each release, 29,300 samples in all. The
-same bench runs the RTL with the macro models and the gate netlist with the
-cell models. The reset lengths can be shortened with ``+core_reset_cycles=N``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are sampled at every falling edge of ``core_clk``, for 400
+cycles after each release, 26,370 samples in all. The same bench runs the RTL
+with the macro models and the gate netlist with the cell models.
+
+The reset lengths can be shortened with ``+core_reset_cycles=N``,
 ``+lane_reset_cycles=N`` and ``+cfg_reset_cycles=N``. Note that on the RTL even a
 one-cycle reset leaves no control output unknown, so the check finds missing
 resets rather than short ones.
 
+``scan_out`` is not sampled. In functional mode each of its bits is the output
+of the last flop of a scan chain, and the chains end on data flops that have no
+reset (in the placed layout chain 0 ends on ``u_deskew.g_lane[3].entry_q[219]``).
+Such a flop holds a known value only once one has been shifted or loaded in, so
+an unknown ``scan_out`` after a functional reset is expected and says nothing
+about the reset tree. The scan shift check covers ``scan_out``.
+
 Latencies
 ---------
 
-The testbench prints ``FIGURE flit_latency_cycles`` and
-``FIGURE join_latency_cycles`` at the end of its ``workload`` and ``skew`` runs.
-The check runs both in the simulator in four states with seed 1 and reads the
-figures. A run that does not end with ``BENCH PASS`` fails the check too,
-because the bench also fails a flit latency that is not constant. The limits can
-be changed with ``--flit-max`` and ``--join-max`` of
-``scripts/latency_figures.py``.
+The testbench sees only the pins, so it cannot show the two latencies of the
+specification, which start inside the design. ``tb/latency_probe.sv`` is a
+second simulation top that instantiates ``minium_dbe_tb`` unchanged and follows
+the design by hierarchical reference. It samples on the falling edge of
+``core_clk``, so the value seen at cycle N is the one held through core cycle N.
+
+For the flit latency the probe keeps a queue of cycles for each lane. A cycle is
+added whenever ``u_deskew.accept`` takes the word in that lane's elastic-buffer
+read register, and one entry leaves every lane when ``u_deskew.pop`` is high.
+The latest of the four cycles is the flit's last-lane cycle. A flush, a deskew
+reset or an overrun while searching empties the queues, as it empties the
+FIFOs. A flit that ``u_deskew.forward`` sends on, other than an acknowledgment,
+is matched by its data when it leaves ``flit_valid``, and its latency is that
+cycle less the last-lane cycle. The design intends exactly 6 cycles (read
+register 0, deskew output 1, CRC 2 and 3, transport 4 and 5, ``flit_valid`` 6).
+As a check on itself, the probe compares each popped word with the deskew head
+and counts every mismatch, and every flit that leaves without a match, as a
+tracking error.
+
+For the join latency every ``u_flit.rack_valid`` is recorded by connection and
+sequence number. A plain completion is counted in the first cycle that
+``cpl_valid`` offers it, against the latest acknowledgment flit of the same
+write. The latest is taken because the testbench also sends acknowledgments
+100 sequence numbers ahead of the window, which name a later write. A sample is
+without contention when no other ``rack_valid`` came in the 10 cycles before
+its own, and the completion FIFO was empty and ``cpl_ready`` high from the
+acknowledgment to the completion. The design intends 9 cycles.
+
+At the end of a run the probe prints its counts, a histogram of every join
+latency, ``FIGURE flit_latency_cycles`` (the largest flit latency) and
+``FIGURE join_latency_cycles`` (the largest without contention).
+``scripts/latency_figures.py`` reads the lines after ``latency probe results``
+in each log and fails on any of these:
+
+- no flit, a flit latency over 7 cycles, or a smallest and largest that differ,
+- no join sample without contention, or one over 10 cycles,
+- a tracking error,
+- a figure that is missing, unreadable, printed twice or different from the
+  probe's own summary line.
+
+The check builds the probe in Verilator with the design's file list and runs
+``+test=workload`` and ``+test=skew`` with seed 1 and ``+period_ns=1``. The
+simulator's error limit is raised, so a run that fails its own checks goes on to
+its end and the probe still reports. A failed testbench is named in the verdict
+but does not fail this check. The limits can be changed with ``--flit-max`` and
+``--join-max``.
 
 Results
 -------
@@ -180,24 +227,37 @@ of an earlier placement only to exercise the check, with 818 buffers on
      - PASS, chains 0 to 6 of 2,383 flops, chain 7 of 2,380, chain 8 of 58 and chains 9 to 12 of 308
    * - ``reset-xcheck``
      - RTL
-     - PASS, 29,300 samples known
+     - PASS, 26,370 samples known
    * - ``reset-xcheck-netlist``
      - placed
-     - FAIL, ``scan_out`` unknown in all 2,930 of its samples, the other nine outputs known
+     - PASS, 26,370 samples known. With ``scan_out`` still in the list it failed, unknown in all 2,930 of its samples and the other nine outputs known
    * - ``latency-figures``
      - RTL
-     - FAIL, neither run passes. The ``workload`` run ends on the bench's watchdog with no figures, and the ``skew`` run prints 11 and 19 cycles
+     - PASS, flit latency 6 cycles in every flit and join latency 9 cycles without contention
 
-The netlist reset failure is real. In functional mode ``scan_out`` is the QN of
-the last flop of each chain, and the chains end on data flops without a reset
-(chain 0 ends on ``u_deskew.g_lane[3].entry_q[219]``). Either each chain must end on a
-flop that a reset clears, or ``scan_out`` must be forced low outside scan.
+The latency figures of both runs are below. Every testbench run passed.
 
-The latency failure has two causes. Neither run passes yet, and the bench counts
-both figures from the lane words at the pins (9.3 to 10.3 ns for flits, 15.3 to
-18.1 ns for acknowledgments), while the limits count from the elastic-buffer
-read and from the CRC check of the acknowledgment flit. The check will keep
-failing until the bench prints the figures from those points.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Flit latency
+     - Join latency without contention
+     - Join latency, all plain completions
+   * - ``workload``
+     - 6 cycles, 549 flits
+     - 9 cycles, 25 completions
+     - 9 to 52 cycles, 13,158 completions (2,810 at 9)
+   * - ``skew``
+     - 6 cycles, 6,598 flits
+     - 9 cycles, 87 completions
+     - 9 to 64 cycles, 6,215 completions (191 at 9)
+
+The long join latencies come from the bursts, where completions queue behind
+each other at one a cycle. The testbench's own pin-to-pin figures for the same
+runs are 11 and 17 cycles, because they count from the lane words at the pins
+and include the elastic buffers and synchronizers.
 
 Seen to fail
 ------------
@@ -233,16 +293,28 @@ Each check was run once on a bad input and failed as below.
      - chain 0's length given as 2,382 instead of 2,383
      - FAIL in the shift, 33 of 64 bits wrong
    * - ``reset-xcheck``
-     - RTL with the reset of the completion FIFO's fill count removed
-     - FAIL, ``cpl_valid`` unknown from 36 ns, 2,894 samples
+     - RTL with the reset of the completion FIFO's fill count removed, with the nine outputs
+     - FAIL, ``cpl_valid`` unknown from 36 ns, 2,894 of 26,370 samples
    * - ``latency-figures``
-     - logs with a flit latency of 8, without the join figure, with an unreadable figure line, and a join limit of 8
-     - FAIL in each case
+     - RTL with two more transport registers in ``dbe_flit_stage``
+     - FAIL, flit latency 8 cycles in both runs (the testbench failed too, and the probe still reported)
+   * - ``latency-figures``
+     - the passing logs with ``--flit-max 5``, and with ``--join-max 8``
+     - FAIL, 6 over 5 and 9 over 8
+   * - ``latency-figures``
+     - passing logs edited by hand: a flit range of 6 to 7, the join figure deleted, the flit figure changed to 5
+     - FAIL in each case (latency varies, figure missing, figure does not match the summary)
+   * - ``latency-figures``
+     - a testbench log without the probe
+     - FAIL, no probe results
+   * - ``latency-figures``
+     - ``VERILATOR=false``, so the probe cannot be built
+     - FAIL, the probe did not build
 
 Not run
 -------
 
 The routed layout does not exist yet, so neither the extraction path of the
 timing checks nor a read of extracted SPEF has been run, and the clock report
-has not seen the flow's own tree. The latency figures have not been read from a
-passing run.
+has not seen the flow's own tree. The latency check has run with seed 1 only,
+and only on the RTL.

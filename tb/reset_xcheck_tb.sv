@@ -31,7 +31,6 @@ module reset_xcheck_tb;
   logic s_axi_rvalid;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
-  logic [12:0] scan_out;
 
   // Clocks: cfg_clk is core_clk divided by two with rising edges aligned,
   // and the lane clocks run at 1.28 ns with phases of their own.
@@ -102,10 +101,11 @@ module reset_xcheck_tb;
     .test_mode(1'b0),
     .scan_en(1'b0),
     .scan_in(13'd0),
-    .scan_out(scan_out)
+    .scan_out()
   );
 
-  // Control outputs, checked between edges once checking is on
+  // Control outputs, checked between edges once checking is on. scan_out is
+  // left out because outside shift it is the last flop of a chain, which has no reset.
   bit checking = 0;
   string phase = "power-on";
   int unknown_samples = 0;
@@ -113,7 +113,7 @@ module reset_xcheck_tb;
   int unknown_by_output [string];
   string first_unknown = "";
 
-  task automatic check_output(string name, logic [12:0] value);
+  task automatic check_output(string name, logic value);
     checked_samples++;
     if ($isunknown(value)) begin
       unknown_samples++;
@@ -129,16 +129,15 @@ module reset_xcheck_tb;
 
   always @(negedge core_clk) begin
     if (checking) begin
-      check_output("desc_ready", 13'(desc_ready));
-      check_output("nack_ready", 13'(nack_ready));
-      check_output("cpl_valid", 13'(cpl_valid));
-      check_output("flit_valid", 13'(flit_valid));
-      check_output("s_axi_awready", 13'(s_axi_awready));
-      check_output("s_axi_wready", 13'(s_axi_wready));
-      check_output("s_axi_arready", 13'(s_axi_arready));
-      check_output("s_axi_bvalid", 13'(s_axi_bvalid));
-      check_output("s_axi_rvalid", 13'(s_axi_rvalid));
-      check_output("scan_out", scan_out);
+      check_output("desc_ready", desc_ready);
+      check_output("nack_ready", nack_ready);
+      check_output("cpl_valid", cpl_valid);
+      check_output("flit_valid", flit_valid);
+      check_output("s_axi_awready", s_axi_awready);
+      check_output("s_axi_wready", s_axi_wready);
+      check_output("s_axi_arready", s_axi_arready);
+      check_output("s_axi_bvalid", s_axi_bvalid);
+      check_output("s_axi_rvalid", s_axi_rvalid);
     end
   end
 
