@@ -73,10 +73,22 @@ reset-xcheck-netlist: $(CHECK_NETLIST) $(CELL_MODELS)
 	  $(POPPY) sim -f $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) tb/reset_xcheck_tb.sv \
 	  --top reset_xcheck_tb -nospecify $(POPPY_FLAGS))
 
-# The bench's own verdict is read by the latency check, so a failed run is not an error here
+# Latency probe, built in Verilator around the unchanged testbench. The error
+# limit lets a failing testbench run to its end, so the probe still reports what
+# it saw. A failed run is not an error here, and the judge fails on any figure
+# that is missing.
+VERILATOR ?= verilator
+PROBE_DIR := $(CHECKS_DIR)/latency_probe
+PROBE_FILES := $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/latency_probe.sv
+PROBE_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +incdir+tb
+
 latency-figures: $(CELL_MODELS)
-	$(foreach test,$(LATENCY_RUNS),$(POPPY) sim -f $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
-	  +incdir+tb --top minium_dbe_tb --seed $(CHECK_SEED) +seed=$(CHECK_SEED) +test=$(test) $(POPPY_FLAGS) \
-	  > $(CHECKS_DIR)/bench_$(test).log 2>&1 || true;)
+	rm -rf $(PROBE_DIR)
+	mkdir -p $(PROBE_DIR)
+	$(VERILATOR) $(PROBE_FLAGS) --top-module latency_probe --Mdir $(PROBE_DIR)/obj -o probe \
+	  -f $(CELL_MODELS) $(PROBE_FILES) > $(PROBE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PROBE_DIR)/build.log; echo "latency_figures: FAIL the probe did not build"; exit 1; }
+	$(foreach test,$(LATENCY_RUNS),$(PROBE_DIR)/obj/probe +test=$(test) +seed=$(CHECK_SEED) +period_ns=1 +verilator+error+limit+100000 \
+	  > $(PROBE_DIR)/$(test).log 2>&1 || true;)
 	$(call run_check,latency_figures,$(CHECKS_DIR)/latency_figures.log,\
-	  python3 scripts/latency_figures.py $(foreach test,$(LATENCY_RUNS),$(CHECKS_DIR)/bench_$(test).log))
+	  python3 scripts/latency_figures.py $(foreach test,$(LATENCY_RUNS),$(PROBE_DIR)/$(test).log))
