@@ -73,7 +73,9 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 clock_tree_synthesis {*}$tree_args
 
-# Each macro clock pin joins the leaf net of the nearest flop on its clock
+# Each macro clock pin joins the leaf net of the nearest flop. Every macro is
+# on core_clk, and only core_clk flops stand around the banks and register
+# files.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -129,33 +131,12 @@ estimate_parasitics -placement
 read_constraints_behind_tree
 
 # Register clock
-# cfg_clk is timed against core_clk, but its tree is a few buffers against
-# core_clk's eight levels. Delay buffers after its root mux bring its mean
+# cfg_clk is timed against core_clk, but its tree is a few cells against
+# core_clk's eight levels. Delay buffers near the cfg_clk pin, ahead of the
+# root mux and the copies that the tree builder made of it, bring its mean
 # arrival up to core_clk's, so that paths between the two see only skew.
-proc clock_gate {inst} {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
 
-# The root mux output behind a flop, through buffers and clock gates
-proc root_net {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {[set driver [net_driver $net]] ne ""} {
-    if {[clock_gate $driver]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[single_input_output $driver]} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-    } else {
-      break
-    }
-  }
-  return $net
-}
-
-# Mean clock arrival at the flops behind a root net, in ps
+# Mean clock arrival at the scan flops behind a clock pin's net, in ps
 proc mean_arrival {root} {
   set total 0.0
   set count 0
@@ -168,11 +149,15 @@ proc mean_arrival {root} {
           continue
         }
         set inst [$iterm getInst]
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+          }
           set pin [get_pins "[$inst getName]/CLK"]
           set total [expr {$total + [get_property $pin arrival_max_rise]}]
           incr count
-        } elseif {[clock_gate $inst] || [single_input_output $inst]} {
+        } elseif {![$master isBlock]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -186,19 +171,14 @@ proc mean_arrival {root} {
   return [expr {$total / $count}]
 }
 
-proc first_flop {clock} {
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-  }
-  error "no scan flop on $clock"
+set core_root [[$block findBTerm core_clk] getNet]
+# The chain goes behind the root buffer at the pin
+set root_output [[$block findBTerm cfg_clk] getNet]
+set root_buffer [[lindex [$root_output getITerms] 0] getInst]
+if {[llength [$root_output getITerms]] == 1 && [single_input_output $root_buffer]} {
+  set root_output [[$root_buffer findITerm Y] getNet]
 }
-
-set core_root [root_net [first_flop core_clk]]
-set root_output [root_net [first_flop cfg_clk]]
-set root_box [[net_driver $root_output] getBBox]
+set root_box [$root_buffer getBBox]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set gap [expr {[mean_arrival $core_root] - [mean_arrival $root_output]}]
 set stages 0

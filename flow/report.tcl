@@ -1,4 +1,4 @@
-# Stage report: setup slack by clock, area, utilization and cell counts
+# Stage report: slack by clock, area, utilization and cell counts (fill left out)
 # Needs report_stage and out_dir.
 
 set report_file $out_dir/reports/$report_stage.rpt
@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
     set tap_area [expr {$tap_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
