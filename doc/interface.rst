@@ -177,7 +177,11 @@ While the engine is disabled, acknowledgments are taken, discarded and counted i
 ``DISABLED_DISCARDS``. An acknowledgment whose sequence number is not inside the
 connection's window (from the durable point up to, not including, the next
 sequence number) is discarded and counted in ``NACK_REJECTS``. A repeated
-acknowledgment inside the window changes nothing.
+acknowledgment inside the window changes nothing. A write enters its window three
+core cycles after its descriptor's handshake (skid buffer, lookup and stamp), so an
+acknowledgment of it must not reach either port earlier than that; one that does is
+outside the window and is rejected. The back end and the peer both answer far later
+in practice.
 
 Completion
 ----------
@@ -231,7 +235,7 @@ Each lane carries 32-bit words, one per lane clock. Word k of lane N is bits
 32N+31 to 32N of flit k, so lane 0 carries bits 31:0 and lane 3 bits 127:96. The
 lane clocks share the peer's frequency, within 100 ppm of 781.25 MHz, and each
 has its own phase and jitter. The lanes can be skewed against each other by up
-to DESKEW_DEPTH words (12 words, 15.36 ns).
+to DESKEW_DEPTH words (8 words, 10.24 ns).
 
 .. list-table::
    :header-rows: 1

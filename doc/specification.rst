@@ -133,7 +133,7 @@ arrives last bypasses its FIFO, so the latency below is counted from that lane.
 The two extra FIFO words cover the crossing of each lane's write pointer into
 ``core_clk``: one core cycle of synchronizer uncertainty and unequal Gray-bus
 delays can put the late lane's marker one word further behind. The tolerated
-skew is therefore DESKEW_DEPTH lane words, 15.36 ns at 12 words.
+skew is therefore DESKEW_DEPTH lane words, 10.24 ns at the chosen 8 words.
 
 Acknowledgment join
 -------------------
@@ -218,8 +218,12 @@ from empty, and the backlog then drains at only 0.22 per ready cycle. The rule i
 therefore stated as a backlog and not as a stall length: a consumer that stalls
 60 cycles, runs 20 and stalls again overflows on the second stall.
 
-Deskew depth. DESKEW_DEPTH is 12 words, within the 8 to 16 that the
-specification allows. It sets the tolerated skew at 15.36 ns.
+Deskew depth. DESKEW_DEPTH may be set from 8 to 16 words, and is chosen to bring
+the first full synthesis nearest to the planned 50,000 cells. That synthesis gave
+75,443 cells at 12 words, three quarters of them in the context store and the
+scanner, so the smallest depth, 8 words, is nearest. It tolerates 10.24 ns of lane
+skew (the plan's 15 ns figure belongs to 12 words) and saves four words of FIFO per
+lane.
 
 Floorplan
 ---------

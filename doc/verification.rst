@@ -87,7 +87,7 @@ come from the bench's own generator, so every simulator draws the same run.
    * - ``+test=resets``
      - from a random traffic state: every reset together at its minimum length; each lane and the register interface alone at their minimum lengths; the core alone at 32 cycles; a lane reset at each of 8 lane-cycle offsets (DR-6)
    * - ``+test=skew``
-     - lane 3 trailing lane 0 by 15.0 ns (11 words and 0.92 ns), six episodes with lanes 1 and 2 moved by 0.21 and 0.43 ns each time (DR-9); data flits whose lane 1 or lanes 1 and 2 carry their marker while locked, which must be forwarded with the lock held; flit and join latency
+     - lane 3 trailing lane 0 by DESKEW_DEPTH - 1 words and 0.92 ns (9.88 ns at 8 words, against a tolerated 10.24 ns), six episodes with lanes 1 and 2 moved by 0.21 and 0.43 ns each time (DR-9); data flits whose lane 1 or lanes 1 and 2 carry their marker while locked, which must be forwarded with the lock held; flit and join latency
    * - ``+test=cases``
      - the directed cases in ``tests/cases/cases.list``, each from its own core reset
 

@@ -27,7 +27,7 @@ package dbe_pkg;
   localparam int FLIT_W = 128;
   localparam int EB_DEPTH = 8;
   localparam int EB_PTR_W = 4;
-  localparam int DESKEW_DEPTH = 12;
+  localparam int DESKEW_DEPTH = 8;
 
   // Scan chains: 0 to 7 core, 8 cfg, 9 to 12 lanes 0 to 3
   localparam int SCAN_CHAINS = 13;

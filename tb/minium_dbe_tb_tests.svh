@@ -5,11 +5,11 @@
 
   function automatic void configure_lanes();
     int widest;
-    widest = 11;
+    widest = DESKEW_DEPTH - 1;
     void'($value$plusargs("skew_words=%d", widest));
     case (test_name)
       "skew": begin
-        skew_words = '{0, 4, 8, 11};
+        skew_words = '{0, DESKEW_DEPTH / 3, 2 * DESKEW_DEPTH / 3, DESKEW_DEPTH - 1};
         lane_phase[0] = 0.0;
         lane_phase[3] = 0.92;
       end
@@ -629,7 +629,7 @@
     check_registers("after the lane reset sweep");
   endtask
 
-  // Skew of 15 ns with the lane phases swept
+  // Skew of nearly DESKEW_DEPTH words with the lane phases swept
 
   task automatic test_skew();
     int skew [LANES];
@@ -646,14 +646,14 @@
         lane_rst_n = '0;
         lane_shift[1] = 0.21;
         lane_shift[2] = 0.43;
-        skew = '{0, 4, 8, 11};
+        skew = '{0, DESKEW_DEPTH / 3, 2 * DESKEW_DEPTH / 3, DESKEW_DEPTH - 1};
         set_skew(skew);
         repeat (24) @(posedge lane_clk[0]);
         lane_rst_n = '1;
         train_link();
         wait_ready();
       end
-      spread = 11 * 2 * lane_half_period + lane_phase[3] - lane_phase[0];
+      spread = (DESKEW_DEPTH - 1) * 2 * lane_half_period + lane_phase[3] - lane_phase[0];
       $display("skew episode %0d: lane 3 trails lane 0 by about %0.2f ns", episode, spread);
       measure_join = 1;
       for (int i = 0; i < 20; i++) begin
