@@ -48,15 +48,23 @@ early: $(PLACED_DEF)
 
 ci: check place equivalence early check_floorplan
 
-signoff: synth
-	signoff run $(CONFIG)
-
 # Own checks, outside CI. Each prints its verdict, and -k lets every one run.
 .PHONY: own-checks
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
-signoff: own-checks
+# Sign-off of the whole flow, from synthesis to GDS. The own checks and the
+# sign-off run both go ahead, and the target fails if either does. The
+# sign-off command stays off the line of the nested make, which runs even
+# under make -n.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS_FAILED := $(BUILD)/own_checks.failed
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	rm -f $(OWN_CHECKS_FAILED)
+	$(MAKE) --no-print-directory own-checks || touch $(OWN_CHECKS_FAILED)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	@test ! -f $(OWN_CHECKS_FAILED) || { echo "own checks failed"; exit 1; }
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,11 @@
+run,stage,netlist,worst_setup_ps,setup_tns_ps,worst_hold_ps,route_overflow_tracks,drc_violations,cells,cell_area_um2,core_area_um2,utilization_pct,minutes
+r02,floorplan,synthesis 00:18 (73858 cells),-1406.5,-191120.5,9.2,,,73839,12888.4,48020.9,52.4,0.1
+r02,place,synthesis 00:18 (73858 cells),56.6,0.0,17.1,,,80289,13374.9,48020.9,53.4,0.8
+r02,cts,synthesis 00:18 (73858 cells),19.2,0.0,5.5,,,88569,14167.3,48020.9,55.1,1.4
+r02,route,synthesis 00:18 (73858 cells),14.8,0.0,5.8,13,0,90583,14325.5,48020.9,55.4,1.1
+r02,final,synthesis 00:18 (73858 cells),25.8,0.0,5.2,13,0,90583,14325.5,48020.9,55.4,0.6
+r03,floorplan,synthesis 01:10 (74959 cells),-1420.2,-271355.9,9.2,,,74940,12922.9,48087.8,52.4,0.1
+r03,place,synthesis 01:10 (74959 cells),32.8,0.0,18.0,,,81301,13409.7,48087.8,53.4,0.8
+r03,cts,synthesis 01:10 (74959 cells),44.1,0.0,4.6,,,89889,14223.5,48087.8,55.1,1.2
+r03,route,synthesis 01:10 (74959 cells),24.2,0.0,5.7,16,0,91831,14376.0,48087.8,55.4,0.9
+r03,final,synthesis 01:10 (74959 cells),28.6,0.0,0.8,16,0,91831,14376.0,48087.8,55.4,0.9
