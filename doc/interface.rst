@@ -178,7 +178,8 @@ While the engine is disabled, acknowledgments are taken, discarded and counted i
 connection's window (from the durable point up to, not including, the next
 sequence number) is discarded and counted in ``NACK_REJECTS``. A repeated
 acknowledgment inside the window changes nothing. A write enters its window three
-core cycles after its descriptor's handshake (skid buffer, lookup and stamp), so an
+core cycles after its descriptor's handshake (skid buffer, lookup and stamp), or
+later when it waits behind a full window or a full table, so an
 acknowledgment of it must not reach either port earlier than that; one that does is
 outside the window and is rejected. The back end and the peer both answer far later
 in practice.

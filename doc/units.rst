@@ -162,6 +162,33 @@ Join and control
    * - ``events[7:0]``, ``discard_count[1:0]``
      - units to control
      - one-cycle pulses by ``EVENT_*`` index; ``discard_count`` gives 0 to 2 disabled discards in the cycle
+   * - ``sweep_last``
+     - scanner to merge
+     - high in the last sweep cycle, so that ``nack_ready`` rises as the sweep ends
+   * - ``bar_ins_valid``, ``bar_ins_conn``
+     - intake to merge
+     - the same insert as the scanner sees, to set the connection's scan request
+   * - ``local_wr_valid``, ``local_wr_conn``, ``local_wr_slot[5:0]``, ``local_wr_lap``
+     - merge to scanner
+     - local-bitmap write, applied to the register file in this cycle
+   * - ``scan_req[127:0]``
+     - merge to scanner
+     - scan-request vector
+   * - ``scan_clear[127:0]``
+     - scanner to merge
+     - not a register: the connection picked in this cycle, one-hot; a set in the same cycle wins
+   * - ``ack_valid``, ``ack_conn``, ``ack_seq``, ``ack_overflow``
+     - merge to scanner
+     - head of the remote-acknowledgment queue; ``ack_overflow`` (not a register) says an acknowledgment lands on a full queue this cycle, so the head must be taken
+   * - ``ack_pop``
+     - scanner to merge
+     - not a register: the head is taken this cycle
+   * - ``push_valid``, ``push_data[63:0]``
+     - scanner to completion builder
+     - not a register: the completion formatted in cycle 8, from ``ctx_rd_data`` or the barrier entry
+   * - ``taken``
+     - completion builder to scanner
+     - a completion left the port on the last edge, returning its credit
    * - ``lost_valid``, ``lost_conn``, ``lost_seq``
      - scanner to control
      - the completion lost this cycle

@@ -2,9 +2,9 @@
 // against its connection's window over two cycles, and then writes its lap bit
 // into the local bitmap and sets the connection's scan request on the same edge,
 // so any scan that reads the word before the write is followed by one that reads
-// it after. Remote acknowledgments land from the flit stage and are handed to the
-// scanner one cycle later. While the engine is disabled both kinds are taken and
-// counted as discards.
+// it after. Remote acknowledgments land from the flit stage and wait in the
+// 32-entry queue, in the order taken, until the scanner picks the head. While
+// the engine is disabled both kinds are taken and counted as discards.
 module dbe_ack_merge
   import dbe_pkg::*;
 (

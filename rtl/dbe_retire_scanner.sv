@@ -63,7 +63,10 @@ module dbe_retire_scanner
 );
 
   localparam int INDEX_W = $clog2(BARRIER_DEPTH);
-  localparam int CREDITS = CPL_FIFO_DEPTH + 2;
+  // Credits cover the FIFO depth only, although the output register and skid
+  // hold two more. That keeps a released barrier behind at most 16 plain
+  // completions and matches the queue-plus-FIFO backlog of the stall rule.
+  localparam int CREDITS = CPL_FIFO_DEPTH;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
 
   // Sweep
@@ -100,6 +103,7 @@ module dbe_retire_scanner
   logic free_valid;
   logic [CONN_W-1:0] s3_conn;
   logic [SEQ_W-1:0] s3_seq;
+  logic [SEQ_W-1:0] s3_match_position;
 
   dbe_barrier_table u_table (
     .clk(clk),
@@ -111,7 +115,7 @@ module dbe_retire_scanner
     .ins_context(bar_ins_context),
     .ready(bar_ready),
     .match_conn(s3_conn),
-    .match_position(s3_seq + 1'b1),
+    .match_position(s3_match_position),
     .match_fua(match_fua),
     .release_valid(release_valid),
     .release_conn(release_conn),
@@ -257,6 +261,7 @@ module dbe_retire_scanner
       s3_lost <= 1'b0;
       s3_conn <= '0;
       s3_seq <= '0;
+      s3_match_position <= '0;
       s3_next <= '0;
     end else begin
       s3_valid <= pick_valid;
@@ -264,6 +269,9 @@ module dbe_retire_scanner
       s3_lost <= pop_lost;
       s3_conn <= pick_conn;
       s3_seq <= ack_pop ? ack_seq : '0;
+      // The FUA match position is formed here so that the stage-3 table compare
+      // has no adder in front of it
+      s3_match_position <= ack_seq + 1'b1;
       s3_next <= next_seqs[pick_conn*SEQ_W +: SEQ_W];
     end
   end
