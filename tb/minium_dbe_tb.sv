@@ -184,7 +184,9 @@ module minium_dbe_tb;
     // Sweep: NAND acknowledgments wait until the bitmaps are cleared
     if (!core_reset_seen[2] && cycle > core_release_cycle && cycle < core_release_cycle + 120 && nack_ready) fail("nack_ready high during the sweep after a core reset");
 
-    if (core_reset_seen[1] && !core_reset_seen[2]) core_reset_applied();
+    // The model starts over at the first edge in reset, after every port has
+    // seen the last transfers that the logic took before it
+    if (core_reset_seen[2] && core_reset_edges == 0) core_reset_applied();
     if (!core_reset_seen[1] && core_reset_seen[2]) core_release_cycle = cycle;
     core_reset_edges = core_reset_seen[2] ? core_reset_edges + 1 : 0;
     core_reset_seen = {core_reset_seen[1:0], ~core_rst_n};
@@ -258,6 +260,7 @@ module minium_dbe_tb;
   int marker_permille = 0;
   int peer_shuffle = 1;
   int acks_in_flight = 0;
+  longint last_rack_cycle = 0;
   int ack_gate = 0;
   ack_item_t peer_queue [$];
   ack_item_t nand_queue [$];
@@ -373,6 +376,7 @@ module minium_dbe_tb;
         result = model.remote_ack(slot.conn, slot.seq, $realtime);
         if (trace) $display("[%0t] cycle %0d acknowledgment flit %0d.%0d at the pins, %s", $time, cycle, slot.conn, slot.seq, result.name());
         rack_arrival[{slot.conn, slot.seq}] = cycle;
+        last_rack_cycle = cycle;
         ack_flits_arrived++;
         if (measure_acks && !slot.bogus) begin
           if (window_ack_flits == 0) window_first_ack = $realtime;
@@ -863,11 +867,19 @@ module minium_dbe_tb;
   // which is legal only after the backlog passed the stall bound
   task automatic wait_drained(int limit);
     int guard;
+    bit losses_settled;
     guard = 0;
+    losses_settled = 0;
     while (!(model.drained() && desc_queue.size() == 0 && !desc_valid && peer_queue.size() == 0 && nand_queue.size() == 0 && !nack_valid) && guard < limit) begin
       @(posedge core_clk);
       guard++;
-      if (guard == limit / 2 && model.loss_allowed && model.barriers_held() == 0) model.finish_losses();
+      // Only once no acknowledgment is left on its way and the last one had time
+      // to leave, since a completion that is merely late is not lost
+      if (!losses_settled && guard >= limit / 2 && model.loss_allowed && model.barriers_held() == 0
+          && peer_queue.size() == 0 && acks_in_flight == 0 && cycle > last_rack_cycle + 200) begin
+        model.finish_losses();
+        losses_settled = 1;
+      end
     end
     if (model.loss_violations > 0) begin
       fail($sformatf("%0d completions lost while the backlog stayed within %0d", model.loss_violations, STALL_BOUND));

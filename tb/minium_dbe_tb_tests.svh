@@ -458,7 +458,14 @@
     logic [31:0] data;
     logic [1:0] response;
     logic [31:0] status;
+    logic [31:0] rejects_before;
     quiesce_link();
+    // A read answered before the reset reaches the counters returns their old value
+    rejects_before = model.nack_rejects;
+    // A write answered before the reset begins does set ENABLE, so desc_ready may
+    // rise until the reset reaches the port. The check is armed again when the
+    // model starts over.
+    if (write_access) engine_disabled_known = 0;
     fork
       begin
         if (write_access) axi_write(REG_CONTROL, 32'h1, 4'b0001, response);
@@ -472,7 +479,7 @@
     join
     if (response == 2'b10) slverr_seen++;
     else if (response != 2'b00) fail($sformatf("access caught by a core reset answered %0d", response));
-    else if (!write_access && data !== model.nack_rejects && data !== 0) fail($sformatf("read caught by a core reset returned %h", data));
+    else if (!write_access && data !== rejects_before && data !== 0) fail($sformatf("read caught by a core reset returned %h", data));
     while (!(core_rst_n)) @(posedge core_clk);
     train_link();
     wait_ready();
@@ -766,6 +773,9 @@
         end
         "nack": begin
           void'($sscanf(line, "%s %d %d", command, first, second));
+          // The acknowledgment may reach the port three cycles after the last
+          // descriptor handshake at the earliest, when its write is in the window
+          while (cycle < last_accept_cycle + 2) @(posedge core_clk);
           push_nack(first, case_base[first] + 8'(second), 0, 0);
           while (nand_queue.size() > 0 || nack_valid) @(posedge core_clk);
         end
