@@ -238,7 +238,7 @@ On the RTL, in Verilator with ``+period_ns=1`` and seed 1, after one build of
      - 0.1 s
 
 Verilator stops at the first ``$error``, so a failing run is short. The misses
-are listed in ``tb/pending``. Workload figures: ``desc_per_kcycle`` 1000,
+are listed in ``signoff/pending``. Workload figures: ``desc_per_kcycle`` 1000,
 ``nack_per_kcycle`` 1000, ``rack_per_kflit`` 1000, ``cpl_per_kflit`` 1150,
 ``barrier_peak_entries`` 62 (with 1,410 barriers of the 16,000 descriptors
 offered as writes instead, because the table was near full),

@@ -12,8 +12,8 @@ register files.
 ![Routed layout](runs/layout.png)
 
 **Status: not signed off.** The design has been placed, clock-tree built and routed
-at full size, but no sign-off run has passed. Open items stand in `signoff/pending`
-and `tb/pending`, and the run records in `runs/` say what failed.
+at full size, but no sign-off run has passed. Open items stand in `signoff/pending`,
+and the run records in `runs/` say what failed.
 
 ## Targets and results
 
