@@ -160,8 +160,13 @@ module minium_dbe_tb;
   // bench keeps the same pipeline from the pins, so "in reset" below is exactly
   // the set of edges at which the logic behind a port takes its reset.
 
-  logic [2:0] core_reset_seen = '1;
-  logic [2:0] cfg_reset_seen = '1;
+  // Both views start out of reset, so at power-up nothing is judged until the
+  // reset pin has passed the same three edges as in the design; the flops hold
+  // any value before that.
+  logic [2:0] core_reset_seen = '0;
+  logic [2:0] cfg_reset_seen = '0;
+  bit core_reset_known = 0;
+  bit cfg_reset_known = 0;
   longint core_reset_edges = 0;
   longint core_release_cycle = 0;
   int core_resets = 0;
@@ -179,16 +184,17 @@ module minium_dbe_tb;
       if (cpl_valid && cpl_ready) fail("completion taken while the core is in reset");
       if (flit_valid) fail("flit forwarded while the core is in reset");
     end
-    if (desc_ready && engine_disabled_known && !core_reset_seen[2]) fail("desc_ready high while the engine is disabled");
+    if (core_reset_known && desc_ready && engine_disabled_known && !core_reset_seen[2]) fail("desc_ready high while the engine is disabled");
 
     // Sweep: NAND acknowledgments wait until the bitmaps are cleared
-    if (!core_reset_seen[2] && cycle > core_release_cycle && cycle < core_release_cycle + 120 && nack_ready) fail("nack_ready high during the sweep after a core reset");
+    if (core_reset_known && !core_reset_seen[2] && cycle > core_release_cycle && cycle < core_release_cycle + 120 && nack_ready) fail("nack_ready high during the sweep after a core reset");
 
     // The model starts over at the first edge in reset, after every port has
     // seen the last transfers that the logic took before it
     if (core_reset_seen[2] && core_reset_edges == 0) core_reset_applied();
     if (!core_reset_seen[1] && core_reset_seen[2]) core_release_cycle = cycle;
     core_reset_edges = core_reset_seen[2] ? core_reset_edges + 1 : 0;
+    if (core_reset_seen[2]) core_reset_known = 1;
     core_reset_seen = {core_reset_seen[1:0], ~core_rst_n};
   end
 
@@ -203,9 +209,10 @@ module minium_dbe_tb;
     end
 
     // Readies stay low while the core is in reset or sweeping. The margins cover the crossing.
-    if (!cfg_reset_seen[2] && ((core_reset_seen[2] && core_reset_edges > 8) || (!core_reset_seen[2] && cycle > core_release_cycle + 8 && cycle < core_release_cycle + 120))) begin
+    if (cfg_reset_known && core_reset_known && !cfg_reset_seen[2] && ((core_reset_seen[2] && core_reset_edges > 8) || (!core_reset_seen[2] && cycle > core_release_cycle + 8 && cycle < core_release_cycle + 120))) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high while the core is in reset or sweeping");
     end
+    if (cfg_reset_seen[2]) cfg_reset_known = 1;
     cfg_reset_seen = {cfg_reset_seen[1:0], ~cfg_rst_n};
   end
 
@@ -451,7 +458,7 @@ module minium_dbe_tb;
 
   // Flit output check: in order, unchanged, constant latency
   always @(posedge core_clk) begin
-    if (flit_valid && !core_reset_seen[2]) check_flit(flit_data);
+    if (flit_valid && core_reset_known && !core_reset_seen[2]) check_flit(flit_data);
   end
 
   function automatic void check_flit(logic [127:0] word);
@@ -642,7 +649,7 @@ module minium_dbe_tb;
   always @(posedge core_clk) begin
     realtime rack_time;
     realtime latency;
-    if (cpl_valid && cpl_ready && !core_reset_seen[2]) begin
+    if (cpl_valid && cpl_ready && core_reset_known && !core_reset_seen[2]) begin
       if (trace) $display("[%0t] cycle %0d completion %h", $time, cycle, cpl_data);
       if (!model.complete(cpl_data, rack_time)) fail(model.message);
       if (model.loss_violations > 0) begin
@@ -663,7 +670,7 @@ module minium_dbe_tb;
     end
 
     // A completion offered must stay until it is taken
-    if (cpl_waiting && !core_reset_seen[1] && !core_reset_seen[2] && (!cpl_valid || cpl_data != cpl_held)) fail("completion withdrawn or changed before it was taken");
+    if (cpl_waiting && core_reset_known && !core_reset_seen[1] && !core_reset_seen[2] && (!cpl_valid || cpl_data != cpl_held)) fail("completion withdrawn or changed before it was taken");
     cpl_waiting = cpl_valid && !cpl_ready && !core_reset_seen[1];
     cpl_held = cpl_data;
 
