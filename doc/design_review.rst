@@ -26,7 +26,7 @@ First pass
      - serious
      - Each barrier entry has a kind bit, and a remote acknowledgment matches
        FUA entries only.
-     - bench run ``test=barriers``: write then flush, and FUA then flush, on one connection
+     - bench run ``test=ordering``: write then flush, and FUA then flush, on one connection
    * - DR-2
      - A flush arrives on an idle connection whose durable point equals its
        next number. No acknowledgment follows, so no scan is requested and the
@@ -34,21 +34,21 @@ First pass
      - serious
      - Inserting a barrier entry sets the connection's scan request, and the
        barrier class of the scanner serves requested connections only.
-     - bench run ``test=barriers``: flush on an idle connection and one inserted during a scan
+     - bench run ``test=ordering``: flush on an idle connection and flushes inserted around a scan
    * - DR-3
      - With 33 writes outstanding, write 32's context write is queued when
        write 0's completion reads the same word and takes write 32's context.
      - serious
      - Forwarding matches word and half, and queued writes to the two halves of
        one word merge.
-     - bench run ``test=contexts``: over 32 outstanding with completions racing queued writes
+     - bench run ``test=ordering``: over 32 outstanding with completions racing queued writes
    * - DR-4
      - A late remote acknowledgment moves the durable point past two flushes,
        so one scan releases three completions into one slot.
      - serious
      - Released entries are marked, drained into the completion FIFO one per
        cycle and freed only when taken.
-     - bench run ``test=barriers``: out-of-order acknowledgments releasing three or more at once
+     - bench run ``test=ordering``: out-of-order acknowledgments releasing three or more at once
    * - DR-5
      - A 32-entry barrier table, with flushes living about 2,000 cycles, caps
        the descriptor rate near 800 per 1,000 cycles.
@@ -63,7 +63,7 @@ First pass
      - serious
      - Resets pass through each domain's synchronizer, and port ready and valid
        registers fall one cycle before the logic behind them.
-     - bench run ``test=resets``: each reset alone in mid-traffic with port checkers
+     - bench runs ``test=core_reset``, ``test=lane_reset`` and ``test=resets``: each reset alone in mid-traffic with port checkers
    * - DR-7
      - ``cpl_ready`` held low about 70 cycles at the full acknowledgment rate
        fills the queue. A dropped acknowledgment stops its durable point and,
@@ -71,20 +71,20 @@ First pass
      - serious
      - An acknowledgment is never dropped. Only a plain completion can be lost,
        and the loss is counted and recorded.
-     - bench run ``test=stalls``: past and just inside the bound
+     - bench run ``test=stall``: past and just inside the bound
    * - DR-8
      - After a core reset alone, an acknowledgment from before the reset
        completes a new write that reuses its sequence number.
      - serious
      - After a core reset the engine stays disabled, discarding and counting
        acknowledgments, until software sets ENABLE.
-     - bench run ``test=resets``: stale acknowledgments before and after the enable
+     - bench run ``test=core_reset``: stale acknowledgments before and after the enable
    * - DR-9
      - At 15 ns of skew, one cycle of synchronizer uncertainty puts the late
        lane's marker 13 words behind and a 12-word FIFO overflows.
      - serious
-     - Each lane FIFO holds DESKEW_DEPTH + 2 words.
-     - bench run ``test=skew``: 15 ns with the lane phases swept
+     - Each lane FIFO holds DESKEW_DEPTH + 2 words. DESKEW_DEPTH was later set to 8 to bring the cell count nearest the plan, so the tolerated skew is 10.24 ns.
+     - bench run ``test=skew``: DESKEW_DEPTH - 1 words and 0.92 ns with the lane phases swept
    * - DR-10
      - Connections 0, 16, ... 112 at one slot send eight read-modify-writes to
        one bank in eight cycles, and the descriptor rate halves.
@@ -159,7 +159,7 @@ Second pass
        dropped only when every lane shows its marker within DESKEW_DEPTH flits
        and no flit in that span has all four, and a new lock waits for a second
        alignment flit.
-     - bench run ``test=link``: marker value in payload while locked
+     - bench run ``test=skew``: marker values in payload while locked
    * - SR-2
      - ``cpl_ready`` low 60 cycles, high 20, then low again, at the full
        acknowledgment rate. Each stall is inside the 70-cycle bound, yet the
@@ -167,7 +167,7 @@ Second pass
      - serious
      - The stall rule is a backlog: completions owed minus completions taken
        stays at or below the stated figure.
-     - bench run ``test=stalls``: repeated stalls inside the rule
+     - bench run ``test=stall`` and case ``protocol_backlog_repeats``: repeated stalls inside the rule
    * - SR-3
      - A released FUA entry for write 10 waits for a FIFO slot behind plain
        completions. Write 266, also numbered 10, matches it and its completion
@@ -175,18 +175,18 @@ Second pass
      - serious
      - Released entries are left out of the FUA match, and a waiting barrier
        completion gets a FIFO slot within a bounded time.
-     - bench run ``test=barriers``: released FUA entry behind a plain backlog
+     - cases ``protocol_fua_alias`` and ``protocol_barrier_starvation`` in ``test=cases``
    * - SR-4
      - Software clears ENABLE with writes in flight. Their acknowledgments are
        discarded, the window never drains, and intake stalls for good.
      - serious
      - ENABLE is write-1-to-set. Writing 0 has no effect, and only a core
        reset clears it.
-     - bench run ``test=registers``
+     - bench run ``test=core_reset``
    * - SR-5
      - AXI4-Lite takes a write of ENABLE while the core is in reset. The write
        is lost, and software believes the engine is enabled.
      - serious
      - The request readies are low during core reset and the sweep, and an
        access caught by a core reset is answered SLVERR.
-     - bench run ``test=registers``
+     - bench run ``test=core_reset``

@@ -109,7 +109,7 @@ starts, so a case does not depend on the cases before it.
    * - Case
      - Checks
    * - ``nack_after_descriptor``
-     - a NAND acknowledgment taken in the cycle after its descriptor is inside the window
+     - a NAND acknowledgment taken three cycles after its descriptor's handshake is inside the window
    * - ``protocol_overflow_order``
      - a repeat reaching a full queue: write 16 lost, the rest in order, one rack reject
    * - ``protocol_backlog_repeats``
