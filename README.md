@@ -19,19 +19,26 @@ and the run records in `runs/` say what failed.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +10.1 ps placed, +1.6 ps routed (flow timer) | r01, `b5a5dc4` |
-| Hold, all clocks | WNS >= 0 | +7.8 ps routed (flow timer) | r01, `b5a5dc4` |
-| core_clk insertion delay | <= 350 ps | flops 324 to 345 ps; register-file clock pins up to 419 ps | r01, `b5a5dc4` |
+| Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +27.5 ps (sign-off, extracted) | r02, `b3a8d6b` |
+| Hold, func mode, SS / TT / FF | WNS >= 0 | +17.9 / +11.2 / +5.2 ps (sign-off) | r02, `b3a8d6b` |
+| Hold, shift mode | WNS >= 0 | **-238 ps** at SS, 122 endpoints (sign-off) | r02, `b3a8d6b` |
+| core_clk insertion delay | <= 350 ps | flops 324 to 345 ps; register-file clock pins up to **419 ps** | r01, `b5a5dc4` |
 | core_clk skew | <= 80 ps | 21 ps at the flops | r01, `b5a5dc4` |
 | Lane clock skew | <= 80 ps | about 3 ps | r01, `b5a5dc4` |
-| Gray-bus spread / per-bit delay | <= 150 ps / <= 800 ps | 26.6 ps / 144.1 ps (placed) | own check on r01 placement |
+| Gray-bus spread / per-bit delay | <= 150 ps / <= 800 ps | 26.6 ps / 144.1 ps (placed, estimated wires) | own check on r01 placement |
 | Flit latency, EB read to east port | constant, <= 7 cycles | 6 cycles, every flit | latency probe, `331cf64` |
 | Remote ack to completion, uncontended | <= 10 cycles | 9 cycles | latency probe, `331cf64` |
-| SLVT share of cells | <= 25% | 4.4% | own check on r01 placement |
-| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | bench workload, `b3a8d6b` |
-| rack_per_kflit, cpl_per_kflit | >= 1000 | 1000, 1218 | bench workload, `b3a8d6b` |
-| Static IR drop per rail | <= 3% | not measured yet | |
-| Cells | about 50,000 (ceiling 100,000) | 75,443 synthesized at DESKEW_DEPTH 12 | r01 |
+| SLVT share of cells | <= 25% | 2.1% | own check on r03 |
+| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | bench workload, `9351e69` |
+| rack_per_kflit, cpl_per_kflit | >= 1000 | 1000, 1218 | bench workload, `9351e69` |
+| Static IR drop per rail | <= 3% | **not measured**: the workload fails on the final netlist | r02 |
+| Cells | about 50,000 (ceiling 100,000) | 73,858 synthesized at DESKEW_DEPTH 8 | r02, `b3a8d6b` |
+
+The whole sign-off run r02 failed on shift-mode hold, equivalence (macro clock pins
+hung on gated leaf nets by the clock tree stage), gate simulation, DRC in the grid's
+M6 to M9 via stack, clock slew and port buffers; `runs/r02_signoff.rst` has the
+report lines and `signoff/pending` the open items. The macro figures rest on the
+kit's abstract SRAM models, so power and macro timing are estimates.
 
 ## Using the repository
 
