@@ -8,6 +8,7 @@ LAYOUT_DIR ?= build/layout
 HANDOFF_DIR ?= build/handoff
 LAYOUT_NETLIST ?= build/synth/minium_dbe.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl report.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,settings.tcl place.tcl scan_stitch.tcl report.tcl)
 CTS_SCRIPTS := $(addprefix flow/,settings.tcl cts.tcl report.tcl)
@@ -26,7 +27,7 @@ HANDOFF_CORNERS := ss tt ff
 # spends skew on timing
 CTS_ARGS ?= -max_skew 60
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC CTS_ARGS
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC CTS_ARGS
 
 .PHONY: floorplan place cts route finish gds handoff check_floorplan
 
@@ -53,10 +54,10 @@ $(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) $(PLACE_SCRIPTS)
 
 $(LAYOUT_DIR)/4_cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS)
+	@scripts/stamp.sh $@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(CTS_SCRIPTS)
 
 $(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS)
+	@scripts/stamp.sh $@ $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(ROUTE_SCRIPTS)
 
 $(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(FINISH_SCRIPTS)
