@@ -48,7 +48,8 @@ proc net_driver {net} {
 # Macro clock pins
 # The tree builder gives macros a tree of their own, which left banks
 # clocked well before the flops around them. Their clock pins are taken off
-# now and hung on the leaf net of the nearest flop once the tree stands.
+# now, each with the net that it came from, and given a leaf of that net's
+# tree once the tree stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -56,8 +57,9 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend macro_clocks $iterm
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend macro_clocks [list $iterm [$net getName]]
         $iterm disconnect
       }
     }
@@ -67,36 +69,97 @@ foreach inst [$block getInsts] {
 # Trees
 # Extra options of the tree builder (such as a skew bound) come from CTS_ARGS.
 set tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter]
+  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+  -max_sink_slew $clock_sink_slew]
 if {[info exists ::env(CTS_ARGS)]} {
   lappend tree_args {*}$::env(CTS_ARGS)
 }
 clock_tree_synthesis {*}$tree_args
 
-# Each macro clock pin joins the leaf net of the nearest flop. Every macro is
-# on core_clk, and only core_clk flops stand around the banks and register
-# files.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+# Each macro clock pin gets a buffer of its own beside it, driven from the
+# same net as the leaf buffer of the nearest flop on its own clock. That flop
+# is looked for only on nets reached from the pin's first net through tree
+# buffers, because a leaf behind a clock gate would clock the macro only
+# when that gate is open. The new buffer copies the leaf buffer, so the macro
+# sees about the flops' insertion delay without loading their leaf net.
+proc tree_nets {root} {
+  set nets [list $root]
+  set reached {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      lappend reached $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
   }
+  return $reached
 }
-foreach iterm $macro_clocks {
+
+set hung 0
+set direct 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "macro clock net $root_name is gone after the tree"
+  }
   set pin [$iterm getBBox]
   set best ""
   set best_distance 0
-  foreach flop $flops {
-    set box [$flop getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
+  foreach net [tree_nets $root] {
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$sink getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set leaf_buffer ""
+  if {$best ne ""} {
+    set leaf_buffer [net_driver $best]
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    # No flop behind a tree buffer on this clock: the pin goes back on its net
+    $iterm connect $root
+    incr direct
+    continue
+  }
+  set macro_name [[$iterm getInst] getName]
+  set pin_name [[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$hung"]
+  set branch [odb::dbNet_create $block "macro_clock_$hung"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  # Macro pins lie on the west edges, so the buffer goes just outside the halo there
+  set buffer_x [expr {[$pin xMin] - [[$leaf_buffer getMaster] getWidth] - round($macro_halo * $dbu)}]
+  $buffer setLocation $buffer_x [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Macro clock $macro_name/$pin_name: own buffer beside leaf [$best getName] of $root_name"
+  incr hung
 }
-puts "Macro clock pins: [llength $macro_clocks] hung on register leaf nets"
+global_connect
+puts "Macro clock pins: $hung on their own leaf buffers, $direct back on their first net"
 
 # Lane trees
 # New clock buffers join no region, and the legalizer would push them out
@@ -210,6 +273,8 @@ puts [format "cfg_clk: %d delay buffers, mean arrival %.1f ps before core_clk" $
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -98,7 +98,8 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
 # Parasitics and timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$top.spef
-read_spef $out_dir/$top.spef
+read_spef -corner slow $out_dir/$top.spef
+read_spef -corner fast $out_dir/$top.spef
 set report_stage 6_final
 source $flow_dir/report.tcl
 report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow > $out_dir/reports/6_final_setup.rpt

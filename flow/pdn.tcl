@@ -30,6 +30,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset [expr {$m6_pitch / 4}]
+# M7 straps lie under the M9 straps, so that each via level gets its own
+# array. A stack straight from M6 to M9 leaves M7 pads as wide as an M9
+# strap, over the M7 width limit of 0.64 um.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
+  -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m7_pitch / 4 + ($m9_width - $m7_width) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
@@ -38,9 +43,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's default via arrays above M6 break the deck's cut spacing. One
-# pitch of 0.114 serves V6 (0.078 needed) and V8 (0.114) in the stack.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $v8_cut_pitch
+# The kit's default via arrays above M6 break the deck's cut spacing (V6
+# cuts 45 nm apart), so each level gets its own cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Macro grid

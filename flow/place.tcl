@@ -28,7 +28,32 @@ source $flow_dir/scan_stitch.tcl
 # Timed placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
+
+# Port buffers
+# The repairs leave nets under case analysis alone, which left test_mode
+# reaching the root clock muxes at 0.73 ns. Its case analysis and scan_en's
+# are lifted for the port buffers and the electrical repair, and the SDC is
+# read again afterwards.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
+
+# Clock ports are left out by buffer_ports, so each gets a buffer at its pin
+# ahead of the root clock mux. test_clk is no clock in the functional SDC
+# and may have one already.
+foreach clock_port [get_ports {core_clk cfg_clk test_clk lane_rclk*}] {
+  set port_name [get_name $clock_port]
+  set term [$block findBTerm $port_name]
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$term getBBox]
+  insert_buffer -net [[$term getNet] getName] -buffer_cell $clock_port_buffer \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]] \
+    -buffer_name ${port_name}_pin_buffer -net_name ${port_name}_buffered
+}
 repair_design
+read_constraints $::env(LAYOUT_SDC)
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,8 @@ global_route -congestion_report_file $out_dir/reports/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -54,7 +56,11 @@ write_sdc $out_dir/5_route.sdc
 write_verilog $out_dir/5_route.v
 
 # Timing on extracted wires
+# The timer sees the extraction only through a SPEF read back, once for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+read_spef -corner slow $out_dir/5_route.spef
+read_spef -corner fast $out_dir/5_route.spef
 set report_stage 5_route
 source $flow_dir/report.tcl
 report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow > $out_dir/reports/5_route_setup.rpt

@@ -15,31 +15,31 @@ foreach master $macro_masters {
 }
 set site asap7sc7p5t
 
-# Slow corner: SS, 0.63 V, 100 C
-set slow_libs {}
-foreach flavor {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*]
+# Corners
+# Every corner takes the same release of each group. The FF corner also has
+# a later SIMPLE_RVT release, which a wildcard would load beside the first.
+set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+
+proc corner_libraries {tag} {
+  set libs {}
+  foreach flavor {LVT RVT SLVT} {
+    dict for {group release} $::library_releases {
+      lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_$release
+    }
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  foreach master $::macro_masters {
+    lappend libs $::platform_dir/lib/NLDM/$master.lib
+  }
+  return $libs
 }
-foreach master $macro_masters {
-  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
-}
+
+# Slow corner: SS, 0.63 V, 100 C
+set slow_libs [corner_libraries SS]
 set derate_late 1.05
 set derate_early 0.95
 
 # Fast corner for hold: FF, 0.77 V, 25 C
-set fast_libs {}
-foreach flavor {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib*]
-  }
-  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
-}
-foreach master $macro_masters {
-  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
-}
+set fast_libs [corner_libraries FF]
 
 # Cells the repairs must not pick. The x1p and xp sizes are too weak for
 # this kit's pin access, and DFFHQx4 has no scan twin.
@@ -90,6 +90,8 @@ set m5_width 0.12
 set m5_pitch 10.8
 set m6_width 0.288
 set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
 set m8_width 1.6
 set m8_pitch 21.6
 set m9_width 1.6
@@ -121,7 +123,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sink_cluster_size 20
 set sink_cluster_diameter 40
+# Register clock pins may see 60 ps at TT. The tree is built at SS, where
+# the same edge is about a third slower.
+set clock_sink_slew 75
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_port_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 30
 
 # Routing layers
@@ -156,13 +162,38 @@ proc load_lefs {} {
   }
 }
 
+# Constraints of one mode. Clocks of a mode read earlier go with their port
+# delays, and its port exceptions are taken back, so that modes can follow
+# each other in one session.
+proc read_constraints {sdc} {
+  if {[llength [all_clocks]] > 0} {
+    delete_clock [all_clocks]
+  }
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -to [all_outputs]
+  read_sdc $sdc
+}
+
 # Behind the tree, the SDC's port delays count from the mean clock arrival
 # at the registers. Its at_mean_arrival finds that only when told that the
 # tree stands, so the SDC is read again.
-proc read_constraints_behind_tree {} {
+proc read_constraints_behind_tree {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(LAYOUT_SDC)
+  }
   set ::clock_tree_built 1
-  read_sdc $::env(LAYOUT_SDC)
+  read_constraints $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Hold in scan shift
+# The functional SDC holds scan_en at 0, so shift paths (scan inputs to the
+# first flops, flop to flop along the chains) are repaired under the shift
+# SDC, and the functional one is read again afterwards.
+proc repair_shift_hold {} {
+  read_constraints_behind_tree $::env(LAYOUT_SHIFT_SDC)
+  repair_timing -hold -hold_margin $::hold_margin
+  read_constraints_behind_tree
 }
 
 proc set_layer_parasitics {} {

@@ -9,3 +9,8 @@ r03,place,synthesis 01:10 (74959 cells),32.8,0.0,18.0,,,81301,13409.7,48087.8,53
 r03,cts,synthesis 01:10 (74959 cells),44.1,0.0,4.6,,,89889,14223.5,48087.8,55.1,1.2
 r03,route,synthesis 01:10 (74959 cells),24.2,0.0,5.7,16,0,91831,14376.0,48087.8,55.4,0.9
 r03,final,synthesis 01:10 (74959 cells),28.6,0.0,0.8,16,0,91831,14376.0,48087.8,55.4,0.9
+r04,floorplan,synthesis 01:10 (74959 cells),-1420.2,-271355.9,9.2,,,74940,12922.9,48087.8,52.4,0.1
+r04,place,synthesis 01:10 (74959 cells),33.8,0.0,34.9,,,81102,13390.6,48087.8,53.4,1.0
+r04,cts,synthesis 01:10 (74959 cells),30.6,0.0,5.4,,,91878,14352.6,48087.8,55.4,2.4
+r04,route,synthesis 01:10 (74959 cells),27.4,0.0,4.7,12,0,95361,14605.8,48087.8,55.9,1.3
+r04,final,synthesis 01:10 (74959 cells),27.8,0.0,4.6,12,0,95361,14605.8,48087.8,55.9,0.6
