@@ -21,7 +21,7 @@ and the run records in `runs/` say what failed.
 |---|---|---|---|
 | Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +27.5 ps (sign-off, extracted) | r02, `b3a8d6b` |
 | Hold, func mode, SS / TT / FF | WNS >= 0 | +17.9 / +11.2 / +5.2 ps (sign-off) | r02, `b3a8d6b` |
-| Hold, shift mode | WNS >= 0 | **-238 ps** at SS, 122 endpoints (sign-off) | r02, `b3a8d6b` |
+| Hold, shift mode | WNS >= 0 | **-238 ps** at SS, 122 endpoints (sign-off); -282 ps on 21 AXI inputs after the closure changes (partial sign-off) | r02 `b3a8d6b`; r04 `38280f9` |
 | core_clk insertion delay | <= 350 ps | flops 324 to 345 ps; register-file clock pins up to **419 ps** | r01, `b5a5dc4` |
 | core_clk skew | <= 80 ps | 21 ps at the flops | r01, `b5a5dc4` |
 | Lane clock skew | <= 80 ps | about 3 ps | r01, `b5a5dc4` |
@@ -37,7 +37,9 @@ and the run records in `runs/` say what failed.
 The whole sign-off run r02 failed on shift-mode hold, equivalence (macro clock pins
 hung on gated leaf nets by the clock tree stage), gate simulation, DRC in the grid's
 M6 to M9 via stack, clock slew and port buffers; `runs/r02_signoff.rst` has the
-report lines and `signoff/pending` the open items. The macro figures rest on the
+report lines and `signoff/pending` the open items. The flow changes of
+`runs/r03_closure.rst` (run r04) fixed the macro clocks and the grid vias and
+reduced the shift hold and port misses, checked by partial sign-off runs only. The macro figures rest on the
 kit's abstract SRAM models, so power and macro timing are estimates.
 
 ## Using the repository
