@@ -116,9 +116,8 @@ Lines from the report::
    OPEN  slack        33 of 36 items passed, 800 s
            fail hold/shift/SS: -0.28228 ns (at least 0), s_axi_wvalid to u_regs.s_axi_wready$_SDFF_PP0_/D; 21 of 41380 endpoints miss, by 2.532 ns in all
 
-The equivalence check ended with::
-
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 19
+The equivalence check found no difference between the routed netlist and the
+RTL, with all 19 macros compared at their pins and scan_en held at 0.
 
 The router again ended with no violations, and global route left 12 gcell edges
 one track over. The shift hold repair added 2,214 buffers in the clock tree
@@ -147,7 +146,15 @@ lost their port buffers in a later repair. Holding the nets between each port
 and its buffer should keep them. Neither change was built or checked in this
 run, so neither is in the flow.
 
+The clocks check had not finished when this record was written (its
+audits ran for over 40 minutes, and r02's clocks check took 54). Its result
+will be in ``build/signoff_closure/report.json``. A timing session of our own
+on sign-off's TT parasitics, with a 60 ps limit on the clock paths, listed no
+pin, but it listed none at 30 ps either, so it proves nothing and the clock
+slew fix is unconfirmed. The 18 drc windows also show 8 markers of M5.W.5
+(M5 stubs of 24 nm against 44), which r02 had not shown in the same windows.
+Whether sign-off counts them as stock markers is not known yet.
+
 The sign-off equivalence check (``--only equiv``) was not run. The
 equivalence figure above is from the project's own check on the routed
-netlist. The electrical check now also lists pins on nets that the earlier run
-did not reach, so the two counts are not directly comparable.
+netlist, which was not shown failing on a bad netlist in this run.
