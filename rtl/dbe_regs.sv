@@ -2,7 +2,10 @@
 // themselves live in dbe_control on core_clk; we send it one-cycle write strobes
 // and a read index and take its registered read data a cycle later. While the
 // core is in reset or sweeping the readies stay low, and an access that the core
-// reset catches is answered with SLVERR and sends no strobe.
+// reset catches is answered with SLVERR and sends no strobe. The core reset
+// reaches us through its synchronizer about two core cycles late, so every
+// access waits one more cfg cycle after it executes before it is decided: a
+// core reset whose pin falls before the access executes is then always seen.
 module dbe_regs
   import dbe_pkg::*;
 (
@@ -57,6 +60,7 @@ module dbe_regs
   logic w_clear;
   logic write_caught;
   logic write_execute;
+  logic write_decide;
   logic write_ok;
 
   assign aw_take = s_axi_awvalid & s_axi_awready;
@@ -91,23 +95,32 @@ module dbe_regs
     end
   end
 
-  // A write half taken when the core reset begins is failed later
+  // The write is decided one cycle after both halves are held
   always_ff @(posedge clk) begin
-    if (rst || write_execute) begin
+    if (rst) begin
+      write_decide <= 1'b0;
+    end else begin
+      write_decide <= write_execute;
+    end
+  end
+
+  // A write half taken when the core reset begins is failed when decided
+  always_ff @(posedge clk) begin
+    if (rst || write_decide) begin
       write_caught <= 1'b0;
-    end else if (core_busy && (aw_full || w_full || aw_take || w_take)) begin
+    end else if (core_busy && (aw_full || w_full || aw_take || w_take || write_execute)) begin
       write_caught <= 1'b1;
     end
   end
 
-  // Write strobes
+  // Write strobes, only for a write that no core reset caught
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_set_enable <= 1'b0;
       cfg_clear <= 1'b0;
     end else begin
-      cfg_set_enable <= write_execute & write_ok & aw_control & w_set_enable;
-      cfg_clear <= write_execute & write_ok & aw_control & w_clear;
+      cfg_set_enable <= write_decide & write_ok & aw_control & w_set_enable;
+      cfg_clear <= write_decide & write_ok & aw_control & w_clear;
     end
   end
 
@@ -115,7 +128,7 @@ module dbe_regs
   always_ff @(posedge clk) begin
     if (port_rst) begin
       s_axi_bvalid <= 1'b0;
-    end else if (write_execute) begin
+    end else if (write_decide) begin
       s_axi_bvalid <= 1'b1;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
@@ -125,7 +138,7 @@ module dbe_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axi_bresp <= RESP_OKAY;
-    end else if (write_execute) begin
+    end else if (write_decide) begin
       s_axi_bresp <= write_ok ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -135,7 +148,7 @@ module dbe_regs
   logic w_busy_next;
   logic b_pending_next;
 
-  assign b_pending_next = write_execute | (s_axi_bvalid & ~s_axi_bready);
+  assign b_pending_next = write_execute | write_decide | (s_axi_bvalid & ~s_axi_bready);
   assign aw_busy_next = (aw_full | aw_take) & ~write_execute;
   assign w_busy_next = (w_full | w_take) & ~write_execute;
 
@@ -166,21 +179,33 @@ module dbe_regs
     end
   end
 
+  // The read waits two cycles: one for the core-side mux, one so that a core
+  // reset that begins before the data is taken shows on core_busy
+  logic read_decide;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_wait <= 1'b0;
-      read_caught <= 1'b0;
+      read_decide <= 1'b0;
     end else begin
       read_wait <= ar_take;
-      read_caught <= ar_take & core_busy;
+      read_decide <= read_wait;
     end
   end
 
-  // Read response, one cycle after the index for the core-side mux
+  always_ff @(posedge clk) begin
+    if (rst || read_decide) begin
+      read_caught <= 1'b0;
+    end else if (core_busy && (ar_take || read_wait)) begin
+      read_caught <= 1'b1;
+    end
+  end
+
+  // Read response, two cycles after the index for the core-side mux
   always_ff @(posedge clk) begin
     if (port_rst) begin
       s_axi_rvalid <= 1'b0;
-    end else if (read_wait) begin
+    end else if (read_decide) begin
       s_axi_rvalid <= 1'b1;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
@@ -191,7 +216,7 @@ module dbe_regs
     if (rst) begin
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
-    end else if (read_wait) begin
+    end else if (read_decide) begin
       s_axi_rdata <= read_ok ? cfg_rd_data : '0;
       s_axi_rresp <= read_ok ? RESP_OKAY : RESP_SLVERR;
     end
@@ -199,7 +224,7 @@ module dbe_regs
 
   logic r_pending_next;
 
-  assign r_pending_next = ar_take | read_wait | (s_axi_rvalid & ~s_axi_rready);
+  assign r_pending_next = ar_take | read_wait | read_decide | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin

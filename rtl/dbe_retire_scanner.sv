@@ -234,8 +234,14 @@ module dbe_retire_scanner
   logic [CONN_W-1:0] pick_conn;
   logic [CONNECTIONS-1:0] ack_onehot;
 
+  // A completion taken on the last edge still holds its credit until the count
+  // updates, so it is taken off here. Without that, an acknowledgment landing
+  // on a full queue right after a take is lost with the backlog at 48.
+  logic [CREDIT_W-1:0] credits_held;
+
+  assign credits_held = credits_used - CREDIT_W'(taken);
   assign pop_normal = ack_valid & ~sweeping & (~drain_pending | ack_overflow)
-                      & (credits_used + CREDIT_W'(drain_pending) < CREDIT_W'(CREDITS));
+                      & (credits_held + CREDIT_W'(drain_pending) < CREDIT_W'(CREDITS));
   assign pop_lost = ack_overflow & ~pop_normal;
   assign ack_pop = pop_normal | pop_lost;
   assign pick_req = ~ack_pop & cand_live & ~sweeping;
@@ -493,7 +499,7 @@ module dbe_retire_scanner
   assign unreserve = s4_rack & ~s4_lost & ~plain;
 
   // Drain of released barriers into free slots of the completion pipe
-  assign drain_take = drain_pending & ~issue & (credits_used < CREDIT_W'(CREDITS));
+  assign drain_take = drain_pending & ~issue & (credits_held < CREDIT_W'(CREDITS));
 
   // Credits, one per completion between its pick and the port
   always_ff @(posedge clk) begin
