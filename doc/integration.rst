@@ -111,7 +111,9 @@ about 135 core cycles, and then reads 0x00000000 or 0x00000004 (enable 0,
 sweeping 0, link locked or not).
 
 An AXI access already accepted when a core reset begins is answered with SLVERR
-and has no effect.
+and has no effect. Each access is held one ``cfg_clk`` cycle after it executes
+so that the synchronized core reset can show; see the register interface in
+the interface document for the exact window.
 
 Port timing
 -----------

@@ -369,7 +369,14 @@ cleared by a core reset or by CONTROL.CLEAR.
 The enable bit, counters and ``LOST_INFO`` are core-domain registers. The
 register interface holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 low while the core is in reset or sweeping. An access already taken when a core
-reset begins is answered with SLVERR and has no effect.
+reset begins is answered with SLVERR and has no effect. The core reset reaches
+the register interface through its synchronizer about two core cycles late, so
+an access is decided one ``cfg_clk`` cycle after it executes: its response
+valid rises on the second ``cfg_clk`` edge after the handshake of its address
+(a read) or of its later half (a write). A core reset
+whose pin falls before the access executes is always seen; one that falls
+later may find the access complete, and then clears its effect with the rest of
+the core.
 
 Resets
 ------

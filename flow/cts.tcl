@@ -270,11 +270,198 @@ while {$gap > $clock_delay_step / 2} {
 global_connect
 puts [format "cfg_clk: %d delay buffers, mean arrival %.1f ps before core_clk" $stages $gap]
 
+# Test clock
+# In shift mode test_clk reaches every root clock mux. The functional SDC has
+# no clock on it, so the placement repairs strung inverters along it as on
+# any long input net: in run r04 the register interface's flops got test_clk
+# 350 ps after the core's, and 21 register-interface inputs missed shift hold
+# by up to 282 ps. The net is rebuilt here as a clock: the pin buffer drives
+# the core mux and one buffer for each other group of root muxes (the lanes'
+# and cfg_clk's with their copies). The cfg branch then gets delay buffers
+# until its flops' mean arrival in shift mode is within half a step of the
+# core flops', as cfg_clk's own branch does in the functional mode, and every
+# net and cell of the test clock is left alone by the later repairs.
+proc output_pin_name {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc clock_mux_group {inst_name} {
+  if {[string match *core_clock_mux* $inst_name]} {
+    return core
+  }
+  if {[string match *cfg_clock_mux* $inst_name]} {
+    return cfg
+  }
+  if {[regexp {lane([0-3])_clock_mux} $inst_name -> lane]} {
+    return lane
+  }
+  error "test_clk reaches $inst_name, which is no root clock mux"
+}
+
+set test_port_net [[$block findBTerm test_clk] getNet]
+set test_port_loads [$test_port_net getITerms]
+set test_pin_buffer [[lindex $test_port_loads 0] getInst]
+if {[llength $test_port_loads] != 1 || ![string match BUF* [[$test_pin_buffer getMaster] getName]]} {
+  error "test_clk has no single pin buffer"
+}
+set test_root [[$test_pin_buffer findITerm Y] getNet]
+
+# Old wiring: every cell between the pin buffer and the muxes goes
+set test_mux_pins {core {} cfg {} lane {}}
+set old_cells {}
+set old_nets {}
+set nets [list [list $test_root 0]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach entry $nets {
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match AO22* $master] && [string match *clock_mux* [$inst getName]]} {
+        if {$inversions % 2 != 0} {
+          error "test_clk reaches [$inst getName] inverted"
+        }
+        dict lappend test_mux_pins [clock_mux_group [$inst getName]] $iterm
+        continue
+      }
+      if {![single_input_output $inst]} {
+        error "test_clk reaches [$inst getName] ($master) ahead of the root muxes"
+      }
+      lappend old_cells $inst
+      set output_net [[$inst findITerm [output_pin_name $inst]] getNet]
+      lappend old_nets $output_net
+      lappend next [list $output_net [expr {$inversions + [string match INV* $master]}]]
+    }
+  }
+  set nets $next
+}
+foreach group {core cfg lane} {
+  if {[llength [dict get $test_mux_pins $group]] == 0} {
+    error "test_clk reaches no $group root mux"
+  }
+}
+foreach group {core cfg lane} {
+  foreach iterm [dict get $test_mux_pins $group] {
+    $iterm disconnect
+  }
+}
+foreach inst $old_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+puts "test_clk: [llength $old_cells] cells of the placement repairs taken out"
+
+# Centre of a group of pins, in database units
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc test_clock_buffer {block master name input x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set test_cells [list $test_pin_buffer]
+set test_nets [list $test_root]
+foreach iterm [dict get $test_mux_pins core] {
+  $iterm connect $test_root
+}
+# The lane muxes lie in the lane fences, so their buffer goes just east of them
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+lassign [pins_centre [dict get $test_mux_pins lane]] lane_x lane_y
+set lane_x_max 0
+foreach iterm [dict get $test_mux_pins lane] {
+  set lane_x_max [expr {max($lane_x_max, [[[$iterm getInst] getBBox] xMax])}]
+}
+set lane_net [test_clock_buffer $block $root_master test_clock_lanes $test_root \
+  [expr {$lane_x_max + round(20 * $dbu)}] $lane_y]
+foreach iterm [dict get $test_mux_pins lane] {
+  $iterm connect $lane_net
+}
+lappend test_cells [$block findInst test_clock_lanes]
+lappend test_nets $lane_net
+lassign [pins_centre [dict get $test_mux_pins cfg]] cfg_x cfg_y
+set cfg_net [test_clock_buffer $block $root_master test_clock_cfg $test_root $cfg_x $cfg_y]
+foreach iterm [dict get $test_mux_pins cfg] {
+  $iterm connect $cfg_net
+}
+lappend test_cells [$block findInst test_clock_cfg]
+lappend test_nets $cfg_net
+global_connect
+
+# Balance the cfg branch against the core in shift mode
+read_constraints_behind_tree $::env(LAYOUT_SHIFT_SDC)
+estimate_parasitics -placement
+set core_mux_output [[[[lindex [dict get $test_mux_pins core] 0] getInst] findITerm Y] getNet]
+set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $cfg_net]}]
+set test_stages 0
+while {$gap > $clock_delay_step / 2} {
+  set delayed [test_clock_buffer $block $delay_master "test_clock_cfg_delay_$test_stages" $cfg_net $cfg_x $cfg_y]
+  foreach iterm [dict get $test_mux_pins cfg] {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  lappend test_cells [$block findInst "test_clock_cfg_delay_$test_stages"]
+  lappend test_nets $delayed
+  set cfg_net $delayed
+  incr test_stages
+  if {$test_stages > 20} {
+    error "test_clk at the cfg flops still $gap ps ahead of the core flops after 20 delay buffers"
+  }
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $cfg_net]}]
+}
+global_connect
+puts [format "test_clk: %d delay buffers on the cfg branch, its flops' mean arrival %.1f ps before the core flops' in shift mode" $test_stages $gap]
+foreach iterm [dict get $test_mux_pins lane] {
+  set lane_output [[[$iterm getInst] findITerm Y] getNet]
+  puts [format "test_clk: [[$iterm getInst] getName] flops' mean arrival %.1f ps before the core flops' in shift mode" \
+    [expr {[mean_arrival $core_mux_output] - [mean_arrival $lane_output]}]]
+}
+foreach net $test_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $test_cells {
+  $inst setDoNotTouch 1
+}
+foreach group {core cfg lane} {
+  foreach iterm [dict get $test_mux_pins $group] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+read_constraints_behind_tree
+
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
-repair_timing -setup -setup_margin $setup_margin
+# The functional SDC sees no hold check on the chains, so a setup pass that
+# may take buffers out removed shift-mode hold buffers in run r04
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -131,3 +131,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "macro [$inst getName] is not placed"
   }
 }
+
+# The placement must be the one fixed at RTL freeze
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set checked 0
+# Names are compared without the escapes of the netlist's bus brackets
+set macro_by_name [dict create]
+foreach inst [concat $banks $regfiles] {
+  dict set macro_by_name [string map {\\ ""} [$inst getName]] $inst
+}
+foreach entry $frozen_macros {
+  lassign $entry name x y orientation
+  if {![dict exists $macro_by_name $name]} {
+    error "frozen macro $name is not in the netlist"
+  }
+  set inst [dict get $macro_by_name $name]
+  set location [$inst getLocation]
+  if {abs([lindex $location 0] - round($x * $dbu)) > 1 || abs([lindex $location 1] - round($y * $dbu)) > 1
+      || [$inst getOrient] ne $orientation} {
+    error [format "macro %s at %.3f %.3f %s, frozen at %s %s %s" $name \
+      [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [$inst getOrient] $x $y $orientation]
+  }
+  incr checked
+}
+if {$checked != 19} {
+  error "$checked macros checked against the frozen placement, expected 19"
+}
+puts "Macros: all 19 at their frozen origins"

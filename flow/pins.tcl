@@ -1,4 +1,5 @@
-# Pin placement by interface
+# Pin placement by interface. Since RTL freeze every group is placed in
+# the order given here, so that the pin order no longer follows placement.
 
 proc ports_matching {args} {
   set names {}
@@ -33,7 +34,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Flits and completions leave east, level with the middle band
-set east_ports [ports_matching flit_* cpl_*]
+set east_ports [concat [ports_matching flit_*] [ports_matching cpl_*]]
+set_io_pin_constraint -pin_names $east_ports -group -order
 set_io_pin_constraint -pin_names $east_ports \
   -region [edge_span right [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]]
 
@@ -41,7 +43,10 @@ set_io_pin_constraint -pin_names $east_ports \
 # third, east of lane 3's region
 set west_end [expr {$core_x0 + $lane_region_width + $lane_sync_width}]
 set third_end [expr {$core_x0 + $west_third * $core_width}]
-set_io_pin_constraint -pin_names [ports_matching desc_* nack_* test_mode scan_en scan_in* scan_out*] \
+set south_ports [concat [ports_matching desc_*] [ports_matching nack_*] test_mode scan_en \
+  [ports_matching scan_in*] [ports_matching scan_out*]]
+set_io_pin_constraint -pin_names $south_ports -group -order
+set_io_pin_constraint -pin_names $south_ports \
   -region [edge_span bottom $west_end $third_end]
 
 # Core clock, test clock and core reset in the channel between the second
@@ -53,7 +58,9 @@ set_io_pin_constraint -pin_names $clock_ports \
   -region [edge_span bottom [expr {$clock_x - 2}] [expr {$clock_x + 2}]]
 
 # Register interface on the north edge's west third
-set_io_pin_constraint -pin_names [ports_matching s_axi_* cfg_clk cfg_rst_n] \
+set north_ports [concat cfg_clk cfg_rst_n [ports_matching s_axi_*]]
+set_io_pin_constraint -pin_names $north_ports -group -order
+set_io_pin_constraint -pin_names $north_ports \
   -region [edge_span top $west_end $third_end]
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

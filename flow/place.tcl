@@ -52,6 +52,29 @@ foreach clock_port [get_ports {core_clk cfg_clk test_clk lane_rclk*}] {
     -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]] \
     -buffer_name ${port_name}_pin_buffer -net_name ${port_name}_buffered
 }
+
+# The setup repairs of later stages took the buffers of s_axi_arvalid,
+# s_axi_awvalid and s_axi_wvalid out again in run r04, so every port buffer
+# is now kept as it is. Hold buffers may still go in beside them. The clock
+# ports' buffers are left free, since the clock tree stage builds on them.
+set clock_port_names [lmap port [get_ports {core_clk cfg_clk test_clk lane_rclk*}] {get_name $port}]
+set kept 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND} || [$term getName] in $clock_port_names} {
+    continue
+  }
+  set iterms [[$term getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Port buffers kept as they are: $kept"
+
 repair_design
 read_constraints $::env(LAYOUT_SDC)
 repair_timing -setup -setup_margin $setup_margin

@@ -23,10 +23,16 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_
 # Global route and repair on its estimates
 global_route -congestion_report_file $out_dir/reports/5_congestion.rpt
 estimate_parasitics -global_routing
+# Slew on the routed estimates, with the nets of test_mode and scan_en too,
+# which are under case analysis in the functional SDC: 21 pins of the scan_en
+# tree were 3% over the slow-corner limit in run r04.
+repair_design -case_ports -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
-repair_timing -setup -setup_margin $setup_margin
+# The functional SDC sees no hold check on the chains, so a setup pass that
+# may take buffers out removed shift-mode hold buffers in run r04
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

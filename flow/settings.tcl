@@ -45,10 +45,12 @@ set fast_libs [corner_libraries FF]
 # this kit's pin access, and DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
-# Outline. Leave core_width and core_height empty to size the core from the
-# netlist, and fill them in when the outline is frozen.
-set core_width ""
-set core_height ""
+# Outline. Empty core_width and core_height size the core from the netlist
+# at the target utilization. They were filled in at RTL freeze from the
+# synthesis of run r05 (cells 12,926 um2 counted at their scan twins' size,
+# macros 12,079 um2, at 52%), and the floorplan now keeps them.
+set core_width 309.744
+set core_height 155.250
 set target_utilization 0.52
 set aspect_ratio 2.0
 set core_margin 2.16
@@ -76,6 +78,29 @@ set bank_row_end 4.5
 # With 8.6 um between them, the router left 450 faults at those edges.
 set regfile_channel 17.28
 set macro_halo 1.08
+# Macro origins (um) and orientations, fixed at RTL freeze. The macro stage
+# still derives them from the settings above and stops if any differs.
+set frozen_macros {
+  {u_context.g_bank[0].u_bank.u_sram.u_macro 146.232 115.368 MX}
+  {u_context.g_bank[1].u_bank.u_sram.u_macro 163.080 115.368 R180}
+  {u_context.g_bank[2].u_bank.u_sram.u_macro 188.838 115.368 MX}
+  {u_context.g_bank[3].u_bank.u_sram.u_macro 205.686 115.368 R180}
+  {u_context.g_bank[4].u_bank.u_sram.u_macro 231.444 115.368 MX}
+  {u_context.g_bank[5].u_bank.u_sram.u_macro 248.292 115.368 R180}
+  {u_context.g_bank[6].u_bank.u_sram.u_macro 274.050 115.368 MX}
+  {u_context.g_bank[7].u_bank.u_sram.u_macro 290.898 115.368 R180}
+  {u_context.g_bank[8].u_bank.u_sram.u_macro 146.232 2.160 R0}
+  {u_context.g_bank[9].u_bank.u_sram.u_macro 163.080 2.160 MY}
+  {u_context.g_bank[10].u_bank.u_sram.u_macro 188.838 2.160 R0}
+  {u_context.g_bank[11].u_bank.u_sram.u_macro 205.686 2.160 MY}
+  {u_context.g_bank[12].u_bank.u_sram.u_macro 231.444 2.160 R0}
+  {u_context.g_bank[13].u_bank.u_sram.u_macro 248.292 2.160 MY}
+  {u_context.g_bank[14].u_bank.u_sram.u_macro 274.050 2.160 R0}
+  {u_context.g_bank[15].u_bank.u_sram.u_macro 290.898 2.160 MY}
+  {u_scanner.u_local.u_macro 163.512 63.024 R0}
+  {u_scanner.u_pointer.u_macro 189.162 63.024 R0}
+  {u_scanner.u_remote.u_macro 214.812 63.024 R0}
+}
 set pin_keepout_width 0.192
 
 # Pins: the share of an edge that each interface takes, west to east on the
@@ -114,6 +139,9 @@ set place_density 0.62
 set place_seed 7
 set setup_margin 0
 set hold_margin 0
+# Percent of each slew limit kept in hand by the electrical repair on the
+# global routes, for the detailed routes that follow
+set route_slew_margin 5
 
 # Clock tree
 # LVT buffers throughout, and clock wires estimated on M5, which is where
