@@ -19,7 +19,7 @@ Structure
    * - Part
      - What it does
    * - Clocks
-     - ``core_clk`` from ``+period_ns``, ``cfg_clk`` toggled on every ``core_clk`` rising edge, four lane clocks at one frequency drawn within 100 ppm of 781.25 MHz, each with its own phase and a jitter of up to 10 ps per edge
+     - ``core_clk`` from ``+period_ns``, ``cfg_clk`` toggled on every ``core_clk`` rising edge, four lane clocks at one frequency drawn within 100 ppm of 781.25 MHz, each with its own phase and a jitter of up to 10 ps per edge. The stall run uses 781.25 MHz exactly, without jitter, and keeps every lane edge at least 20 ps from a core edge
    * - Lane driver
      - sends the peer's flit stream, word N of each flit on lane N, with each lane delayed by its own whole number of words (up to 11) plus its phase; idle, alignment, data and acknowledgment flits, and data or acknowledgment flits with a bad CRC
    * - Peer
@@ -44,6 +44,22 @@ taken exactly at their handshakes. The model is therefore never later than the
 engine, and every check below is written so that this lead can only make it
 more lenient, never wrong.
 
+A descriptor takes its sequence number at the handshake but enters the model's
+intake three cycles later, in order, and a write enters only while its window
+holds fewer than 64 writes. Because the model's durable point is never behind
+the engine's, this is the earliest entry the engine could make. At each
+handshake at most four descriptors taken before it may still be waiting to
+enter, since that is all the intake takes behind one that waits; a fifth means
+that ``desc_ready`` stayed high too long or a write went into a full window. An
+acknowledgment is judged against the writes that have entered, so one that
+arrives while its write still waits is rejected, as in the engine.
+
+The peer and the back end answer a write only once its entry is certain: five
+more descriptors have been taken behind it, or a descriptor taken after it has
+completed. When answers wait for that at the end of a burst, the descriptor
+source sends five descriptors of the reserved kind, which pass the intake in
+order, complete nothing and are counted in ``MALFORMED``.
+
 The checks on completions are these. A plain completion must be owed (its
 remote acknowledgment has arrived) and must be the oldest one owed on its
 connection, in the order of the acknowledgment flits. A completion that is
@@ -62,6 +78,29 @@ while the model's backlog never passed 48 fails the run. The first lost
 completion is the one whose acknowledgment flit came first, and ``LOST_INFO``
 must name it.
 
+The stall run also times acknowledgments to the cycle. With the lane clocks at
+their nominal period and without jitter, 25 flit slots take exactly 32 core
+cycles, so a flit reaches the engine's acknowledgment queue a fixed number of
+cycles after its slot is filled, the same for every slot of one phase (slot
+number mod 25). The bench measures that number for each phase on isolated
+acknowledgments, taking the queue cycle as 9 cycles before the handshake of
+the completion with ``cpl_ready`` high (cycle 1 of the join). A timed
+acknowledgment enters the model in its queue cycle, after a completion taken
+on the same edge, so the model's backlog is exact there and a loss at 48 fails
+the run.
+
+The ordering run also holds each context bank in turn. Completion reads take
+the macro ahead of queued context writes, so a steady stream of completions
+whose contexts sit in bank B keeps every write queued there. First every
+connection but the last 16 writes 16 times, which puts one write of each into
+every bank; their remote acknowledgments are kept back. For bank B, eight of
+the last 16 connections are brought to a slot of B in the upper half of a word,
+and the acknowledgments of B's writes are sent with ``cpl_ready`` low until 46
+completions are owed. Then ``cpl_ready`` goes high, the queue drains by one a
+cycle while the link refills it at most 0.78 a cycle, and the eight writes are
+taken. They fill B's write queue, and their acknowledgments are sent ahead of
+the stream, so each is read while its context still waits in the queue.
+
 Runs
 ----
 
@@ -77,13 +116,13 @@ come from the bench's own generator, so every simulator draws the same run.
    * - ``+test=workload``
      - throughput figures, the lockstep pattern (DR-10), bad-CRC flits, repeated and out-of-window acknowledgments, reserved descriptor kinds, barrier-table peak (DR-5), flit and join latency
    * - ``+test=ordering``
-     - write then flush and FUA then flush on one connection (DR-1); a flush on an idle connection and flushes inserted at 20 offsets around the scan of their connection (DR-2); 400 writes on connection 0 and 300 rounds on three connections of one bank with completions racing queued context writes (DR-3); out-of-order remote acknowledgments releasing four barriers and a plain completion in one scan on three connections at once (DR-4); a released FUA entry waiting behind plain completions while later writes with the same 8-bit numbers complete
+     - write then flush and FUA then flush on one connection (DR-1); a flush on an idle connection and flushes inserted at 20 offsets around the scan of their connection (DR-2); 400 writes on connection 0 and 300 rounds on three connections of one bank with completions racing queued context writes (DR-3); out-of-order remote acknowledgments releasing four barriers and a plain completion in one scan on three connections at once (DR-4); a released FUA entry waiting behind plain completions while later writes with the same 8-bit numbers complete; for each of the 16 banks, a stream of completions from that bank holding its macro while eight writes fill its queue and are completed from it (below)
    * - ``+test=stall``
-     - ``cpl_ready`` low with a backlog of exactly 48 for 300 cycles, then repeated stalls that keep the backlog at or below 48, all without loss; then a backlog of 160, after which the windows drain, every barrier completes, the loss is counted and ``LOST_INFO`` names the first, a full window more is taken on that connection, and CONTROL.CLEAR clears the counters (DR-7)
+     - ``cpl_ready`` low with a backlog of exactly 48 for 300 cycles; the backlog held at 48 (32 queued acknowledgments, 16 completions) through 120 single-cycle pulses of ``cpl_ready``, each followed by an acknowledgment that lands on the full queue 0, 1 or 2 cycles after the take; then repeated stalls that keep the backlog at or below 48, all without loss; then a backlog of 160, after which the windows drain, every barrier completes, the loss is counted and ``LOST_INFO`` names the first, a full window more is taken on that connection, and CONTROL.CLEAR clears the counters (DR-7)
    * - ``+test=core_reset``
      - three core resets in mid-traffic (32, 40 and 48 cycles); a register read issued during the reset waits for the sweep; stale acknowledgments before the enable are discarded and counted, and after it rejected (DR-8); ENABLE without byte strobe 0 and CONTROL.ENABLE=0 have no effect; a core reset at each of 8 core cycles after a register access was taken, with at least one SLVERR and the engine disabled after each (DR-6)
    * - ``+test=lane_reset``
-     - each lane reset alone in mid-traffic with core traffic continuing, relock; a register-interface reset during a read, core traffic continuing, and a read in the first cycle after the release (DR-6)
+     - each lane reset alone in mid-traffic with core traffic continuing, relock; a register-interface reset during a read, core traffic continuing, and a read in the first cycle after the release (DR-6); lane 2's clock stopped for 20 ns, and then all four lane clocks at 0.8 ns for 300 ns, each followed by a realignment, with ``LINK_OVERFLOWS`` (and for the first ``LOCK_LOSSES``) checked to be nonzero and then cleared
    * - ``+test=resets``
      - from a random traffic state: every reset together at its minimum length; each lane and the register interface alone at their minimum lengths; the core alone at 32 cycles; a lane reset at each of 8 lane-cycle offsets (DR-6)
    * - ``+test=skew``
@@ -122,6 +161,8 @@ starts, so a case does not depend on the cases before it.
      - write 0 completes before a flush taken at each offset around its acknowledgment flit
    * - ``protocol_bypass_last_write``
      - a flush or FUA write taken at each offset after the last write's acknowledgment flit completes exactly once
+   * - ``window_full``
+     - a 65th write taken behind a full window stays out of it: its remote acknowledgment sent 40 cycles later is rejected, and it completes once the window moves
 
 The protocol descriptions beside them (``protocol_*.txt``) also ask that the
 durable point never moves backwards, which cannot be seen at the ports.
@@ -203,8 +244,8 @@ of the LVT cell.
 Results
 -------
 
-On the RTL, in Verilator with ``+period_ns=1`` and seed 1, after one build of
-83 s on two threads:
+On the RTL, in Verilator with ``+period_ns=1`` and seed 1, as the sign-off
+command's bench check runs them (one build, then the eight runs):
 
 .. list-table::
    :header-rows: 1
@@ -214,36 +255,42 @@ On the RTL, in Verilator with ``+period_ns=1`` and seed 1, after one build of
      - Time
    * - ``test=workload``
      - pass
-     - 1.9 s
+     - 2.0 s
    * - ``test=ordering``
-     - fail, a write taken into a full window
-     - 0.3 s
+     - pass
+     - 1.5 s
    * - ``test=stall``
      - pass
-     - 0.8 s
+     - 1.4 s
    * - ``test=core_reset``
-     - fail, DISABLED_DISCARDS one short after a core reset
-     - 0.2 s
+     - pass
+     - 1.3 s
    * - ``test=lane_reset``
      - pass
-     - 0.6 s
+     - 1.8 s
    * - ``test=resets``
-     - fail, as core_reset
-     - 0.2 s
+     - pass
+     - 1.2 s
    * - ``test=skew``
      - pass
      - 3.8 s
    * - ``test=cases``
-     - fail, early NAND acknowledgment rejected
-     - 0.1 s
+     - pass
+     - 3.5 s
 
-Verilator stops at the first ``$error``, so a failing run is short. The misses
-are listed in ``signoff/pending``. Workload figures: ``desc_per_kcycle`` 1000,
-``nack_per_kcycle`` 1000, ``rack_per_kflit`` 1000, ``cpl_per_kflit`` 1150,
-``barrier_peak_entries`` 62 (with 1,410 barriers of the 16,000 descriptors
-offered as writes instead, because the table was near full),
-``flit_latency_cycles`` 11 (9.5 to 10.5 ns) and ``join_latency_cycles`` 17
-(15.3 to 16.2 ns).
+Workload figures: ``desc_per_kcycle`` 1000, ``nack_per_kcycle`` 1000,
+``rack_per_kflit`` 1000, ``cpl_per_kflit`` 1284, ``barrier_peak_entries`` 61
+(with 28 barriers of the 16,000 descriptors offered as writes instead, because
+the table was near full), ``flit_latency_cycles`` 11 (9.5 to 10.5 ns) and
+``join_latency_cycles`` 17 (15.3 to 16.3 ns).
+
+With ``+seed=2`` every run passes except ``test=cases``, where the flush of
+``protocol_barrier_starvation`` leaves after 17 other completions, one more
+than the bench's own bound; this is still open. Seed 3 passes every run.
+
+The single takes at a backlog of 48 in ``test=stall`` lose a plain completion
+with the scanner as it was before its credits were taken back on a take, and
+pass with the current one.
 
 Not covered
 -----------
@@ -254,8 +301,17 @@ Not covered
 - The exact 6-cycle flit latency after the elastic-buffer read, which cannot be
   seen at the ports; only its constancy is checked.
 - Scan shift and test mode, which stay at 0.
-- ``LINK_OVERFLOWS`` and ``LOCK_LOSSES`` are checked to stay at 0 in the runs
-  without resets; no run overflows a buffer or drops the lock on purpose.
+- Exact ``LINK_OVERFLOWS`` and ``LOCK_LOSSES`` counts. Outside the lane faults
+  of ``test=lane_reset`` they are checked to stay at 0, and after those faults
+  only to be nonzero, since the words lost depend on the lane phases.
 - Counter saturation at all ones.
+- The sign-off command's mutants for ``dbe_lane_rx`` and
+  ``dbe_retire_scanner``. Its mutation flow writes their stores at a variable
+  offset as part-selects at a negative index, which Verilator places wrongly,
+  so with no mutant on the link never locks and the whole check fails. That is
+  open in ``signoff/pending`` as a tool fault; the project's own hand-mutant
+  check (``doc/own_checks.rst``) stands in for those two modules. In a
+  measurement run with both modules simulated as written, the draw over the
+  other modules caught 26 of 30 and 20 of 20 in control logic.
 - Acknowledgment flits are never sent across a reset; a lane reset loses only
   data flits, which the checker then allows to be missing.

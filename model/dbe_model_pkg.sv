@@ -5,6 +5,12 @@ package dbe_model_pkg;
 
   localparam int STALL_BOUND = 48;
 
+  // Descriptors the intake may take behind one that waits
+  localparam int INTAKE_SLACK = 4;
+
+  // Cycles from a descriptor's handshake to its window entry
+  localparam int INTAKE_LATENCY = 3;
+
   // Deterministic random numbers, so every simulator draws the same run
   class dbe_random;
     int unsigned state;
@@ -135,6 +141,14 @@ package dbe_model_pkg;
     realtime rack_time;
   } barrier_entry_t;
 
+  // A descriptor taken at the port and not yet through the intake
+  typedef struct {
+    int conn;
+    logic [1:0] kind;
+    logic [7:0] seq;
+    longint handshake;
+  } intake_entry_t;
+
   // Results of one acknowledgment
   typedef enum int {ACK_TAKEN, ACK_REJECTED, ACK_DISCARDED} ack_result_t;
 
@@ -142,10 +156,12 @@ package dbe_model_pkg;
 
     // Per connection
     logic [7:0] next_seq [CONNECTIONS];
+    logic [7:0] entered_next [CONNECTIONS];
     logic [7:0] durable [CONNECTIONS];
     write_entry_t writes [CONNECTIONS][256];
     plain_entry_t plain_owed [CONNECTIONS][$];
     barrier_entry_t barriers [$];
+    intake_entry_t intake [$];
 
     // Control and counters, as the registers show them
     bit enable;
@@ -188,11 +204,13 @@ package dbe_model_pkg;
     function void reset();
       for (int c = 0; c < CONNECTIONS; c++) begin
         next_seq[c] = 0;
+        entered_next[c] = 0;
         durable[c] = 0;
         plain_owed[c].delete();
         for (int s = 0; s < 256; s++) writes[c][s] = '{busy: 0, fua: 0, local_ack: 0, remote_ack: 0, context_word: '0};
       end
       barriers.delete();
+      intake.delete();
       silent_racks.delete();
       enable = 0;
       owed = 0;
@@ -216,12 +234,34 @@ package dbe_model_pkg;
       backlog_peak = 0;
     endfunction
 
+    // Writes taken at the port and not yet durable, whether in the window or still in the intake
     function int window_used(int conn);
       return seq_distance(durable[conn], next_seq[conn]);
     endfunction
 
+    function int window_entered(int conn);
+      return seq_distance(durable[conn], entered_next[conn]);
+    endfunction
+
     function bit in_window(int conn, logic [7:0] seq);
-      return seq_distance(durable[conn], seq) < window_used(conn);
+      return seq_distance(durable[conn], seq) < window_entered(conn);
+    endfunction
+
+    // Intake
+    //
+    // A descriptor enters INTAKE_LATENCY cycles after its handshake, in order,
+    // and a write only while its window holds fewer than WINDOW writes. The
+    // model's durable point is never behind the engine's, so every entry here is
+    // at the earliest time the engine could make it.
+    function void enter_intake(longint now);
+      intake_entry_t head;
+      while (intake.size() > 0) begin
+        head = intake[0];
+        if (head.handshake + INTAKE_LATENCY > now) break;
+        if ((head.kind == KIND_WRITE || head.kind == KIND_FUA) && window_entered(head.conn) >= WINDOW) break;
+        if (head.kind == KIND_WRITE || head.kind == KIND_FUA) entered_next[head.conn] = head.seq + 8'd1;
+        void'(intake.pop_front());
+      end
     endfunction
 
     function int barriers_held();
@@ -253,11 +293,16 @@ package dbe_model_pkg;
       check_bound();
     endfunction
 
-    // A descriptor taken at the port; returns its sequence number or position
-    function logic [7:0] take_descriptor(logic [31:0] context_word, int conn, logic [1:0] kind);
+    // A descriptor taken at the port; returns its sequence number or position.
+    // More than INTAKE_SLACK descriptors ahead of it still outside the intake
+    // means that desc_ready stayed high too long, or a write went into a full window.
+    function logic [7:0] take_descriptor(logic [31:0] context_word, int conn, logic [1:0] kind, longint now);
       logic [7:0] seq;
       message = "";
+      enter_intake(now);
       seq = next_seq[conn];
+      if (intake.size() > INTAKE_SLACK) $sformat(message, "descriptor taken on connection %0d with %0d descriptors ahead of it still waiting to enter (window of connection %0d holds %0d)", conn, intake.size(), intake[0].conn, window_entered(intake[0].conn));
+      intake.push_back('{conn: conn, kind: kind, seq: seq, handshake: now});
       if (kind == KIND_RESERVED) begin
         malformed++;
         return seq;
@@ -268,7 +313,6 @@ package dbe_model_pkg;
         release_barriers(conn);
         return seq;
       end
-      if (window_used(conn) >= WINDOW) $sformat(message, "write taken on connection %0d with its window full", conn);
       writes[conn][seq] = '{busy: 1, fua: (kind == KIND_FUA), local_ack: 0, remote_ack: 0, context_word: context_word};
       next_seq[conn] = seq + 1;
       if (kind == KIND_FUA) begin
@@ -280,7 +324,8 @@ package dbe_model_pkg;
       return seq;
     endfunction
 
-    function ack_result_t nand_ack(int conn, logic [7:0] seq);
+    function ack_result_t nand_ack(int conn, logic [7:0] seq, longint now);
+      enter_intake(now);
       if (!enable) begin
         disabled_discards++;
         return ACK_DISCARDED;
@@ -294,7 +339,8 @@ package dbe_model_pkg;
       return ACK_TAKEN;
     endfunction
 
-    function ack_result_t remote_ack(int conn, logic [7:0] seq, realtime now);
+    function ack_result_t remote_ack(int conn, logic [7:0] seq, realtime now, longint now_cycle);
+      enter_intake(now_cycle);
       if (!enable) begin
         disabled_discards++;
         return ACK_DISCARDED;
@@ -429,7 +475,7 @@ package dbe_model_pkg;
       for (int c = 0; c < CONNECTIONS; c++) begin
         if (durable[c] != next_seq[c] || plain_owed[c].size() != 0) return 0;
       end
-      return barriers.size() == 0;
+      return barriers.size() == 0 && intake.size() == 0;
     endfunction
 
     function string describe_pending();

@@ -35,6 +35,7 @@ module minium_dbe_tb;
   real lane_half_period = 0.64;
   real lane_phase [LANES] = '{0.0, 0.3, 0.7, 1.1};
   real lane_shift [LANES] = '{0.0, 0.0, 0.0, 0.0};
+  real lane_speedup = 0.0;
   int lane_jitter_ps = 10;
 
   task automatic run_core_clock();
@@ -54,7 +55,7 @@ module minium_dbe_tb;
     realtime target;
     ideal = $realtime + 0.5 + lane_phase[lane];
     forever begin
-      ideal = ideal + lane_half_period + lane_shift[lane];
+      ideal = ideal + lane_half_period - lane_speedup + lane_shift[lane];
       lane_shift[lane] = 0.0;
       target = ideal + 0.001 * (random.below(2 * lane_jitter_ps + 1) - lane_jitter_ps);
       if (target > $realtime) #(target - $realtime);
@@ -234,6 +235,7 @@ module minium_dbe_tb;
     bit unsettled;
     bit bogus;
     int lanes;
+    longint landing;
   } flit_slot_t;
 
   typedef struct {
@@ -241,6 +243,7 @@ module minium_dbe_tb;
     logic [7:0] seq;
     realtime ready;
     bit bogus;
+    int after;
   } ack_item_t;
 
   typedef struct {
@@ -294,6 +297,41 @@ module minium_dbe_tb;
   realtime window_first_ack = 0;
   realtime window_last_ack = 0;
 
+  // Acknowledgments timed to the cycle
+  //
+  // With the lane clocks at their nominal period and without jitter, 25 flit
+  // slots take exactly 32 core cycles, so an acknowledgment flit reaches the
+  // engine's queue a fixed number of cycles after its slot is filled, the same
+  // for every slot of one phase (slot number mod 25). The bench measures that
+  // number for each phase on isolated acknowledgments. The queue takes an
+  // acknowledgment in cycle 1 of the join, 9 cycles before its completion is
+  // taken with cpl_ready high. A timed acknowledgment enters the model in that
+  // cycle, after any completion taken on the same edge, and cpl_ready can be
+  // pulsed timed_offset cycles before it.
+  localparam int PHASES = 25;
+
+  typedef struct {
+    logic [6:0] conn;
+    logic [7:0] seq;
+    longint landing;
+  } landing_rack_t;
+
+  int queue_latency [PHASES] = '{default: -1};
+  bit timed_pending = 0;
+  bit timed_calibrate = 0;
+  logic [6:0] timed_conn = 0;
+  logic [7:0] timed_seq = 0;
+  int timed_offset = 0;
+  int timed_phase = 0;
+  longint timed_filled = 0;
+  longint pulse_cycle = -1;
+  landing_rack_t landing_racks [$];
+
+  function automatic bit timed_slot(int phase);
+    if (timed_calibrate) return queue_latency[phase] < 0;
+    return queue_latency[phase] >= timed_offset + 4;
+  endfunction
+
   function automatic logic [127:0] random_wide();
     return {random.next(), random.next(), random.next(), random.next()};
   endfunction
@@ -302,11 +340,11 @@ module minium_dbe_tb;
     int limit;
     limit = (peer_queue.size() < peer_shuffle) ? peer_queue.size() : peer_shuffle;
     for (int i = 0; i < limit; i++) begin
-      if (peer_queue[i].ready <= $realtime) begin
+      if (ack_due(peer_queue[i])) begin
         if (peer_shuffle == 1 || random.chance(500) || i == limit - 1) return i;
       end
     end
-    for (int i = 0; i < limit; i++) if (peer_queue[i].ready <= $realtime) return i;
+    for (int i = 0; i < limit; i++) if (ack_due(peer_queue[i])) return i;
     return -1;
   endfunction
 
@@ -321,6 +359,7 @@ module minium_dbe_tb;
     slot.unsettled = link_unsettled;
     slot.bogus = 0;
     slot.lanes = 0;
+    slot.landing = 0;
     pick = -1;
     if (!link_unsettled && !acks_paused && training_left == 0 && (ack_gate == 0 || model.backlog() + acks_in_flight < ack_gate)) pick = peer_pick();
 
@@ -334,6 +373,19 @@ module minium_dbe_tb;
       slot.word = alignment_flit();
       slot.kind = FLIT_ALIGN;
       flits_since_align = 0;
+    end else if (timed_pending && !link_unsettled && training_left == 0 && timed_slot(generated % PHASES)) begin
+      slot.word = ack_flit(timed_conn, timed_seq, random_wide());
+      slot.kind = FLIT_ACK;
+      slot.conn = timed_conn;
+      slot.seq = timed_seq;
+      acks_in_flight++;
+      timed_phase = generated % PHASES;
+      timed_filled = cycle;
+      if (!timed_calibrate) begin
+        slot.landing = cycle + queue_latency[timed_phase];
+        pulse_cycle = slot.landing - timed_offset;
+      end
+      timed_pending = 0;
     end else if (pick >= 0) begin
       slot.word = ack_flit(peer_queue[pick].conn, peer_queue[pick].seq, random_wide());
       slot.kind = FLIT_ACK;
@@ -380,8 +432,14 @@ module minium_dbe_tb;
     case (slot.kind)
       FLIT_ACK: begin
         if (slot.unsettled) fail("bench sent an acknowledgment flit while the link was unsettled");
-        result = model.remote_ack(slot.conn, slot.seq, $realtime);
-        if (trace) $display("[%0t] cycle %0d acknowledgment flit %0d.%0d at the pins, %s", $time, cycle, slot.conn, slot.seq, result.name());
+        if (slot.landing > 0) begin
+          if (cycle > slot.landing) fail($sformatf("timed acknowledgment %0d.%0d at the pins after its queue cycle %0d", slot.conn, slot.seq, slot.landing));
+          landing_racks.push_back('{conn: slot.conn, seq: slot.seq, landing: slot.landing});
+          if (trace) $display("[%0t] cycle %0d acknowledgment flit %0d.%0d at the pins, queued in cycle %0d", $time, cycle, slot.conn, slot.seq, slot.landing);
+        end else begin
+          result = model.remote_ack(slot.conn, slot.seq, $realtime, cycle);
+          if (trace) $display("[%0t] cycle %0d acknowledgment flit %0d.%0d at the pins, %s", $time, cycle, slot.conn, slot.seq, result.name());
+        end
         rack_arrival[{slot.conn, slot.seq}] = cycle;
         last_rack_cycle = cycle;
         ack_flits_arrived++;
@@ -429,14 +487,12 @@ module minium_dbe_tb;
     always @(posedge lane_clk[n]) lane_data[n] <= lane_edge(n);
   end
 
-  // Skew in whole words: lane N starts skew_words[N] flits behind
+  // Skew in whole words: lane N starts skew_words[N] flits behind. The word
+  // already on each lane is still captured at the next edge, so it is counted.
   task automatic set_skew(int skew_words [LANES]);
     int base;
     base = generated + 16;
-    for (int n = 0; n < LANES; n++) begin
-      lane_index[n] = base - skew_words[n];
-      lane_driven_valid[n] = 0;
-    end
+    for (int n = 0; n < LANES; n++) lane_index[n] = base - skew_words[n];
   endtask
 
   // After a reset the peer sends three alignment flits 128 flits apart. Closer
@@ -513,6 +569,7 @@ module minium_dbe_tb;
   int descriptors_accepted = 0;
   longint first_offer_cycle = -1;
   longint last_accept_cycle = 0;
+  longint last_measured_cycle = 0;
   int descriptors_measured = 0;
   bit measure_descriptors = 0;
 
@@ -530,12 +587,40 @@ module minium_dbe_tb;
     return item.context_word;
   endfunction
 
-  function automatic void push_nack(int conn, logic [7:0] seq, int delay, bit bogus);
-    nand_queue.push_back('{conn: 7'(conn), seq: seq, ready: $realtime + delay, bogus: bogus});
+  function automatic void push_nack(int conn, logic [7:0] seq, int delay, bit bogus, int after = -1);
+    nand_queue.push_back('{conn: 7'(conn), seq: seq, ready: $realtime + delay, bogus: bogus, after: after});
   endfunction
 
-  function automatic void push_rack(int conn, logic [7:0] seq, int delay, bit bogus);
-    peer_queue.push_back('{conn: 7'(conn), seq: seq, ready: $realtime + delay, bogus: bogus});
+  function automatic void push_rack(int conn, logic [7:0] seq, int delay, bit bogus, int after = -1);
+    peer_queue.push_back('{conn: 7'(conn), seq: seq, ready: $realtime + delay, bogus: bogus, after: after});
+  endfunction
+
+  // Window entry seen from the ports
+  //
+  // A write may wait in the intake for its window, and an acknowledgment that
+  // reaches the engine before the write is in its window is rejected. The peer
+  // and the back end therefore answer a write only once its entry is certain:
+  // five more descriptors have been taken behind it (the intake holds at most
+  // four behind one that waits), or a descriptor taken after it has completed.
+  int latest_completed = -1;
+  longint accept_index [logic [31:0]];
+
+  function automatic bit entry_certain(int index);
+    return index < 0 || descriptors_accepted >= index + INTAKE_SLACK + 2 || latest_completed >= index;
+  endfunction
+
+  function automatic bit ack_due(ack_item_t item);
+    return item.ready <= $realtime && entry_certain(item.after);
+  endfunction
+
+  // Answers held at the end of a burst need descriptors behind them. Reserved
+  // descriptors serve, since they pass the intake in order and complete nothing.
+  int probes_left = 0;
+
+  function automatic bit answers_held();
+    foreach (nand_queue[i]) if (nand_queue[i].ready <= $realtime && !entry_certain(nand_queue[i].after)) return 1;
+    foreach (peer_queue[i]) if (peer_queue[i].ready <= $realtime && !entry_certain(peer_queue[i].after)) return 1;
+    return 0;
   endfunction
 
   function automatic int between(int low, int high);
@@ -544,26 +629,32 @@ module minium_dbe_tb;
 
   function automatic void descriptor_taken(desc_item_t item);
     logic [7:0] seq;
-    seq = model.take_descriptor(item.context_word, item.conn, item.kind);
+    seq = model.take_descriptor(item.context_word, item.conn, item.kind, cycle);
     if (trace) $display("[%0t] cycle %0d descriptor %0d.%0d kind %0d context %h", $time, cycle, item.conn, seq, item.kind, item.context_word);
     if (model.message != "") fail(model.message);
     accept_cycle[item.context_word] = cycle;
     accept_seq[item.context_word] = seq;
+    accept_index[item.context_word] = descriptors_accepted;
     descriptors_accepted++;
     last_accept_cycle = cycle;
-    if (measure_descriptors) descriptors_measured++;
+    if (measure_descriptors) begin
+      descriptors_measured++;
+      last_measured_cycle = cycle;
+    end
     if (auto_acks && (item.kind == KIND_WRITE || item.kind == KIND_FUA)) begin
-      push_rack(item.conn, seq, between(peer_delay_min, peer_delay_max), 0);
-      push_nack(item.conn, seq, between(nand_delay_min, nand_delay_max), 0);
+      push_rack(item.conn, seq, between(peer_delay_min, peer_delay_max), 0, descriptors_accepted - 1);
+      push_nack(item.conn, seq, between(nand_delay_min, nand_delay_max), 0, descriptors_accepted - 1);
       if (random.chance(bogus_rack_permille)) push_rack(item.conn, seq + 8'd100, 0, 1);
     end
   endfunction
 
   always @(posedge core_clk) begin
+    model.enter_intake(cycle);
     if (desc_valid && desc_ready) descriptor_taken(desc_current);
     if (!desc_valid || desc_ready) begin
       if (desc_queue.size() == 0 && workload_on) workload_generate();
-      if (desc_queue.size() > 0 && desc_queue[0].conn < 0) begin
+      if (probes_left == 0 && (desc_queue.size() == 0 || desc_paused) && !workload_on && answers_held()) probes_left = INTAKE_SLACK + 1;
+      if (desc_queue.size() > 0 && desc_queue[0].conn < 0 && !desc_paused) begin
         void'(desc_queue.pop_front());
         desc_valid <= 1'b0;
       end else if (desc_queue.size() > 0 && !desc_paused) begin
@@ -571,6 +662,12 @@ module minium_dbe_tb;
         desc_valid <= 1'b1;
         desc_data <= make_descriptor(desc_current.context_word, 7'(desc_current.conn), desc_current.kind, 55'(random_wide()));
         if (measure_descriptors && first_offer_cycle < 0) first_offer_cycle = cycle;
+      end else if (probes_left > 0) begin
+        // Probes go out even while the source is paused
+        desc_current = '{context_word: new_context(), conn: CONNECTIONS - 1, kind: KIND_RESERVED};
+        probes_left--;
+        desc_valid <= 1'b1;
+        desc_data <= make_descriptor(desc_current.context_word, 7'(desc_current.conn), desc_current.kind, 55'(random_wide()));
       end else begin
         desc_valid <= 1'b0;
       end
@@ -596,9 +693,9 @@ module minium_dbe_tb;
     int limit;
     limit = (nand_queue.size() < nand_shuffle) ? nand_queue.size() : nand_shuffle;
     for (int i = 0; i < limit; i++) begin
-      if (nand_queue[i].ready <= $realtime && (nand_shuffle == 1 || random.chance(500) || i == limit - 1)) return i;
+      if (ack_due(nand_queue[i]) && (nand_shuffle == 1 || random.chance(500) || i == limit - 1)) return i;
     end
-    for (int i = 0; i < limit; i++) if (nand_queue[i].ready <= $realtime) return i;
+    for (int i = 0; i < limit; i++) if (ack_due(nand_queue[i])) return i;
     return -1;
   endfunction
 
@@ -606,7 +703,7 @@ module minium_dbe_tb;
     int pick;
     if (nack_valid && nack_ready) begin
       if (trace) $display("[%0t] cycle %0d NAND acknowledgment %0d.%0d", $time, cycle, nand_current.conn, nand_current.seq);
-      void'(model.nand_ack(nand_current.conn, nand_current.seq));
+      void'(model.nand_ack(nand_current.conn, nand_current.seq, cycle));
       nacks_accepted++;
       if (measure_nacks) nacks_measured++;
       // A repeat is sent only while the remote acknowledgment is still queued at
@@ -630,7 +727,7 @@ module minium_dbe_tb;
 
   // Completion sink
 
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW, READY_PULSE} ready_mode_t;
 
   ready_mode_t cpl_mode = READY_HIGH;
   int cpl_ready_permille = 700;
@@ -649,6 +746,8 @@ module minium_dbe_tb;
   always @(posedge core_clk) begin
     realtime rack_time;
     realtime latency;
+    landing_rack_t landing;
+    ack_result_t result;
     if (cpl_valid && cpl_ready && core_reset_known && !core_reset_seen[2]) begin
       if (trace) $display("[%0t] cycle %0d completion %h", $time, cycle, cpl_data);
       if (!model.complete(cpl_data, rack_time)) fail(model.message);
@@ -658,6 +757,7 @@ module minium_dbe_tb;
       end
       model.settle();
       completion_cycle[cpl_data[31:0]] = cycle;
+      if (accept_index.exists(cpl_data[31:0]) && accept_index[cpl_data[31:0]] > latest_completed) latest_completed = int'(accept_index[cpl_data[31:0]]);
       completions_taken++;
       if (measure_acks && rack_time >= window_first_ack && rack_time > 0) window_acks_joined++;
       if ($realtime >= measure_cpl_from && $realtime <= measure_cpl_to) window_completions++;
@@ -669,6 +769,12 @@ module minium_dbe_tb;
       end
     end
 
+    while (landing_racks.size() > 0 && landing_racks[0].landing <= cycle) begin
+      landing = landing_racks.pop_front();
+      result = model.remote_ack(landing.conn, landing.seq, $realtime, cycle);
+      if (trace) $display("[%0t] cycle %0d acknowledgment %0d.%0d in the queue, %s", $time, cycle, landing.conn, landing.seq, result.name());
+    end
+
     // A completion offered must stay until it is taken
     if (cpl_waiting && core_reset_known && !core_reset_seen[1] && !core_reset_seen[2] && (!cpl_valid || cpl_data != cpl_held)) fail("completion withdrawn or changed before it was taken");
     cpl_waiting = cpl_valid && !cpl_ready && !core_reset_seen[1];
@@ -677,6 +783,7 @@ module minium_dbe_tb;
     case (cpl_mode)
       READY_HIGH: cpl_ready <= 1'b1;
       READY_LOW: cpl_ready <= 1'b0;
+      READY_PULSE: cpl_ready <= cycle + 1 == pulse_cycle;
       default: cpl_ready <= random.chance(cpl_ready_permille);
     endcase
   end
@@ -921,6 +1028,8 @@ module minium_dbe_tb;
   function automatic void core_reset_applied();
     for (int i = 0; i < peer_queue.size(); i++) peer_queue[i].bogus = 1;
     for (int i = 0; i < nand_queue.size(); i++) nand_queue[i].bogus = 1;
+    for (int i = 0; i < peer_queue.size(); i++) peer_queue[i].after = -1;
+    for (int i = 0; i < nand_queue.size(); i++) nand_queue[i].after = -1;
     stale_racks = peer_queue;
     stale_nacks = nand_queue;
     peer_queue.delete();

@@ -22,6 +22,14 @@
       lane_index[n] = -skew_words[n];
       if (test_name != "skew" || n == 1 || n == 2) lane_phase[n] = 0.001 * random.below(1280);
     end
+
+    // Nominal frequency without jitter, with every lane edge 20 ps or more
+    // from a core edge, so that acknowledgments can be timed to the cycle
+    if (test_name == "stall") begin
+      lane_half_period = 0.64;
+      lane_jitter_ps = 0;
+      for (int n = 0; n < LANES; n++) lane_phase[n] = 0.02 + 0.04 * random.below(32);
+    end
     $display("lane skew in words %0d %0d %0d %0d, phases %0.3f %0.3f %0.3f %0.3f ns", skew_words[0], skew_words[1], skew_words[2], skew_words[3], lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]);
   endfunction
 
@@ -121,15 +129,16 @@
     while (!(!workload_on)) @(posedge core_clk);
     wait_cycles(2);
     measure_descriptors = 0;
+    // The last flits still cross the lanes and the join, about 35 cycles
     while (!(peer_queue.size() == 0)) @(posedge core_clk);
-    wait_cycles(30);
+    wait_cycles(60);
     measure_acks = 0;
     measure_nacks = 0;
     wait_drained(20000);
 
     // Figures over the measurement windows
-    figure = int'(1000.0 * descriptors_measured / (last_accept_cycle - first_offer_cycle));
-    $display("descriptors: %0d accepted from cycle %0d to %0d, %0d barriers replaced by writes", descriptors_measured, first_offer_cycle, last_accept_cycle, barrier_substitutes);
+    figure = int'(1000.0 * descriptors_measured / (last_measured_cycle - first_offer_cycle));
+    $display("descriptors: %0d accepted from cycle %0d to %0d, %0d barriers replaced by writes", descriptors_measured, first_offer_cycle, last_measured_cycle, barrier_substitutes);
     $display("FIGURE desc_per_kcycle %0d", figure);
     figure = int'(1000.0 * nacks_measured / nack_offered_cycles);
     $display("NAND acknowledgments: %0d accepted in %0d offered cycles", nacks_measured, nack_offered_cycles);
@@ -300,6 +309,101 @@
     push_nack(21, model.durable[21], 0, 0);
     wait_drained(2000);
     check_registers("after the ordering cases");
+
+    for (int bank = 0; bank < BANKS; bank++) bank_held_by_reads(bank);
+    wait_drained(4000);
+    check_registers("after completion reads holding every bank");
+  endtask
+
+  // Completion reads that hold one bank's macro
+  //
+  // Completion reads take the macro ahead of queued context writes, so a steady
+  // stream of completions whose contexts sit in bank B keeps every write queued
+  // there. Eight writes into the upper halves of eight words of bank B are taken
+  // during the stream and fill its queue, and their own completions are read
+  // while they still wait there: each read must be served from its own entry.
+
+  function automatic int bank_of(int conn, logic [7:0] seq);
+    return int'(seq[3:0] ^ conn[3:0] ^ {1'b0, conn[6:4]});
+  endfunction
+
+  typedef struct {
+    int conn;
+    logic [7:0] seq;
+  } held_write_t;
+
+  held_write_t round_writes [BANKS][$];
+
+  task automatic bank_held_by_reads(int bank);
+    logic [31:0] contexts [$];
+    logic [7:0] seq;
+    logic [7:0] target;
+    int conns [8];
+    int conn;
+
+    // Every connection but the last 16 writes 16 times, once into each bank
+    if (bank == 0) begin
+      auto_acks = 0;
+      cpl_mode = READY_HIGH;
+      for (int b = 0; b < BANKS; b++) round_writes[b].delete();
+      for (int c = 0; c < CONNECTIONS - 16; c++) begin
+        for (int i = 0; i < 16; i++) contexts.push_back(queue_descriptor(c, KIND_WRITE));
+      end
+      foreach (contexts[i]) begin
+        wait_accepted(contexts[i], seq);
+        conn = i / 16;
+        push_nack(conn, seq, 4, 0);
+        round_writes[bank_of(conn, seq)].push_back('{conn: conn, seq: seq});
+      end
+      while (!(nand_queue.size() == 0 && !nack_valid)) @(posedge core_clk);
+    end
+
+    // Eight of the last 16 connections, each brought to an upper-half slot of this bank
+    auto_acks = 1;
+    peer_delay_min = 20;
+    peer_delay_max = 40;
+    nand_delay_min = 10;
+    nand_delay_max = 40;
+    foreach (conns[t]) begin
+      conns[t] = CONNECTIONS - 16 + 8 * (bank % 2) + t;
+      target = model.next_seq[conns[t]];
+      while (bank_of(conns[t], target) != bank || !target[5]) begin
+        void'(queue_descriptor(conns[t], KIND_WRITE));
+        target++;
+      end
+    end
+    while (!(desc_queue.size() == 0 && !desc_valid && peer_queue.size() == 0 && nand_queue.size() == 0 && !nack_valid)) @(posedge core_clk);
+    foreach (conns[t]) begin
+      while (model.window_used(conns[t]) != 0) @(posedge core_clk);
+    end
+    auto_acks = 0;
+
+    // Stream of completions from this bank, 46 owed when it starts
+    cpl_mode = READY_LOW;
+    ack_gate = 46;
+    foreach (round_writes[bank][i]) push_rack(round_writes[bank][i].conn, round_writes[bank][i].seq, 0, 0);
+    while (model.backlog() < 40) @(posedge core_clk);
+    wait_cycles(30);
+
+    // From here the queue drains by one a cycle and the link refills at most
+    // 0.78 a cycle, so the backlog only falls
+    cpl_mode = READY_HIGH;
+    ack_gate = 0;
+    wait_cycles(4);
+
+    // The eight writes, whose remote acknowledgments go ahead of the rest of
+    // the stream once they are in their windows
+    contexts.delete();
+    foreach (conns[t]) contexts.push_back(queue_descriptor(conns[t], KIND_WRITE));
+    wait_accepted(contexts[7], seq);
+    wait_cycles(4);
+    if (peer_queue.size() < 8) fail($sformatf("bank %0d: the stream of completions ran out before the eight writes were taken", bank));
+    foreach (conns[t]) peer_queue.push_front('{conn: 7'(conns[t]), seq: accept_seq[contexts[t]], ready: $realtime, bogus: 0, after: -1});
+    foreach (contexts[t]) begin
+      wait_completion(contexts[t], 1000);
+      push_nack(conns[t], accept_seq[contexts[t]], 4, 0);
+    end
+    while (!(peer_queue.size() == 0 && nand_queue.size() == 0 && !nack_valid)) @(posedge core_clk);
   endtask
 
   // Stall rule
@@ -314,6 +418,84 @@
     while (!(desc_queue.size() == 0 && !desc_valid)) @(posedge core_clk);
     while (!(peer_queue.size() == 0 && nand_queue.size() == 0 && !nack_valid)) @(posedge core_clk);
     wait_cycles(hold);
+  endtask
+
+  // Backlog held at exactly 48 (32 queued acknowledgments and 16 completions)
+  // while cpl_ready takes one completion at a time and a new acknowledgment
+  // lands on the full queue 0, 1 or 2 cycles after the take. Nothing may be lost.
+  task automatic held_backlog_takes(int rounds);
+    logic [31:0] contexts [$];
+    logic [7:0] seqs [$];
+    int conns [$];
+    logic [31:0] context_word;
+    logic [7:0] seq;
+    int latency;
+    int known;
+    int takes;
+    int guard;
+    auto_acks = 0;
+    cpl_mode = READY_HIGH;
+
+    // Queue latency of each slot phase, from isolated acknowledgments
+    known = 0;
+    guard = 0;
+    while (known < PHASES && guard < 3 * PHASES) begin
+      context_word = queue_descriptor(100 + guard % 20, KIND_WRITE);
+      wait_accepted(context_word, seq);
+      push_nack(100 + guard % 20, seq, 4, 0);
+      wait_cycles(4);
+      timed_conn = 7'(100 + guard % 20);
+      timed_seq = seq;
+      timed_calibrate = 1;
+      timed_pending = 1;
+      wait_completion(context_word, 200);
+      latency = int'(completion_cycle[context_word] - 9 - timed_filled);
+      if (queue_latency[timed_phase] < 0) begin
+        queue_latency[timed_phase] = latency;
+        known++;
+      end
+      wait_cycles(10);
+      guard++;
+    end
+    timed_calibrate = 0;
+    if (known < PHASES) fail($sformatf("queue latency measured for %0d of %0d slot phases", known, PHASES));
+    wait_drained(500);
+
+    // 48 completions owed: 16 in the completion path and 32 in the queue
+    cpl_mode = READY_LOW;
+    for (int i = 0; i < STALL_BOUND + rounds; i++) begin
+      conns.push_back(i % 96);
+      contexts.push_back(queue_descriptor(i % 96, KIND_WRITE));
+    end
+    foreach (contexts[i]) begin
+      wait_accepted(contexts[i], seq);
+      seqs.push_back(seq);
+      push_nack(conns[i], seq, 4, 0);
+    end
+    for (int i = 0; i < STALL_BOUND; i++) push_rack(conns[i], seqs[i], 0, 0);
+    while (!(peer_queue.size() == 0 && acks_in_flight == 0 && nand_queue.size() == 0 && !nack_valid)) @(posedge core_clk);
+    wait_cycles(60);
+    if (model.backlog() != STALL_BOUND) fail($sformatf("backlog %0d before the single takes, not %0d", model.backlog(), STALL_BOUND));
+
+    // One take, then one acknowledgment landing right behind it
+    takes = completions_taken;
+    cpl_mode = READY_PULSE;
+    for (int i = 0; i < rounds; i++) begin
+      timed_conn = 7'(conns[STALL_BOUND + i]);
+      timed_seq = seqs[STALL_BOUND + i];
+      timed_offset = i % 3;
+      pulse_cycle = -1;
+      timed_pending = 1;
+      while (timed_pending || pulse_cycle < 0 || cycle <= pulse_cycle || landing_racks.size() > 0) @(posedge core_clk);
+      wait_cycles(8);
+      if (model.backlog() != STALL_BOUND) fail($sformatf("backlog %0d after single take %0d, not %0d", model.backlog(), i, STALL_BOUND));
+    end
+    if (completions_taken - takes != rounds) fail($sformatf("%0d completions taken by %0d single-cycle pulses", completions_taken - takes, rounds));
+    $display("held backlog: %0d single takes against acknowledgments landing 0 to 2 cycles later, queue latency %0d to %0d cycles", rounds, queue_latency.min()[0], queue_latency.max()[0]);
+    cpl_mode = READY_HIGH;
+    wait_drained(3000);
+    check_registers("after single takes at a backlog of 48");
+    auto_acks = 1;
   endtask
 
   task automatic test_stall();
@@ -340,6 +522,8 @@
     cpl_mode = READY_HIGH;
     wait_drained(2000);
     check_registers("after a stall inside the bound");
+
+    held_backlog_takes(120);
 
     // Repeated stalls, each keeping the backlog between 0 and 46
     workload_left = 6000;
@@ -577,6 +761,51 @@
     workload_on = 0;
     wait_drained(5000);
     check_registers("after lane and register-interface resets");
+    lane_slip(2);
+  endtask
+
+  // Link faults that lose words: one lane clock stopped for 20 ns, so the
+  // other lanes overrun their deskew FIFOs, then every lane clock running at
+  // 0.8 ns for 300 ns, faster than the core reads the elastic buffers, which
+  // loses words on every lane and need not drop the lock. The counts depend on
+  // the phases, so they are checked to be nonzero and then cleared.
+  task automatic realign_lanes();
+    lane_rst_n = '0;
+    set_skew(skew_words);
+    repeat (24) @(posedge lane_clk[0]);
+    lane_rst_n = '1;
+    train_link();
+    wait_ready();
+  endtask
+
+  task automatic check_words_lost(string what, bit lock_lost);
+    logic [31:0] value;
+    read_register(REG_LINK_OVERFLOWS, value);
+    if (value == 0) fail($sformatf("no word counted in LINK_OVERFLOWS after %s", what));
+    read_register(REG_LOCK_LOSSES, value);
+    if (lock_lost && value == 0) fail($sformatf("no lock loss counted after %s", what));
+    write_register(REG_CONTROL, 32'h2, 4'b0001);
+    model.clear_counters();
+    check_registers({"after ", what});
+  endtask
+
+  task automatic lane_slip(int lane);
+    logic [31:0] status;
+    quiesce_link();
+    lane_shift[lane] = 20.0;
+    wait_cycles(200);
+    read_status(status);
+    if (status[2]) fail($sformatf("link still locked after lane %0d stopped for 20 ns", lane));
+    realign_lanes();
+    check_words_lost("a lane clock stopped", 1);
+
+    quiesce_link();
+    lane_speedup = 0.24;
+    wait_cycles(300);
+    lane_speedup = 0.0;
+    wait_cycles(100);
+    realign_lanes();
+    check_words_lost("lane clocks faster than the core", 0);
   endtask
 
   // Resets at their minimum lengths, alone and together, from a random state
