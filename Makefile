@@ -32,9 +32,9 @@ include tools/checks.mk
 
 .PHONY: check early ci model signoff
 
-# Sign-off checks
+# Sign-off checks. Since RTL freeze the coverage of the bench is one of them.
 check:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
 

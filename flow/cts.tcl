@@ -76,12 +76,56 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 clock_tree_synthesis {*}$tree_args
 
+# Clock port buffers
+# The placement stage gave each clock port a buffer at its pin, and the tree
+# builder has now put its own root buffer there too. The repairs had moved
+# the first one next to the root mux, so in run r05 core_clk passed two
+# buffers and 128 um of wire (73 ps at SS) before the mux. The first buffer
+# after each port is kept and any buffer chained behind it, up to the root
+# mux, is taken out.
+foreach port {core_clk cfg_clk lane_rclk0 lane_rclk1 lane_rclk2 lane_rclk3} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$first getMaster] getName]]} {
+    error "clock port $port has no single buffer at its pin"
+  }
+  set kept_net [[$first findITerm Y] getNet]
+  set removed 0
+  while {1} {
+    set loads [$kept_net getITerms]
+    set inputs {}
+    foreach iterm $loads {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set next [[lindex $inputs 0] getInst]
+    if {![string match BUF* [[$next getMaster] getName]]} {
+      break
+    }
+    set next_net [[$next findITerm Y] getNet]
+    foreach iterm [$next_net getITerms] {
+      if {[$iterm getInst] ne $next} {
+        $iterm disconnect
+        $iterm connect $kept_net
+      }
+    }
+    odb::dbInst_destroy $next
+    odb::dbNet_destroy $next_net
+    incr removed
+  }
+  puts "Clock port $port: [$first getName] kept, $removed chained buffers taken out"
+}
+
 # Each macro clock pin gets a buffer of its own beside it, driven from the
 # same net as the leaf buffer of the nearest flop on its own clock. That flop
 # is looked for only on nets reached from the pin's first net through tree
 # buffers, because a leaf behind a clock gate would clock the macro only
-# when that gate is open. The new buffer copies the leaf buffer, so the macro
-# sees about the flops' insertion delay without loading their leaf net.
+# when that gate is open. The macro then sees about the flops' insertion
+# delay without loading their leaf net.
 proc tree_nets {root} {
   set nets [list $root]
   set reached {}
@@ -108,6 +152,10 @@ proc tree_nets {root} {
   return $reached
 }
 
+# The macro's buffer is the tree's largest: a copy of a BUFx4 leaf buffer
+# took 77 ps at SS to drive a bank's clock pin in run r05, which put the banks
+# 20 to 30 ps after the latest flop.
+set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
 set hung 0
 set direct 0
 foreach entry $macro_clocks {
@@ -145,14 +193,14 @@ foreach entry $macro_clocks {
   }
   set macro_name [[$iterm getInst] getName]
   set pin_name [[$iterm getMTerm] getName]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$hung"]
+  set buffer [odb::dbInst_create $block $macro_clock_master "macro_clock_buffer_$hung"]
   set branch [odb::dbNet_create $block "macro_clock_$hung"]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
   # Macro pins lie on the west edges, so the buffer goes just outside the halo there
-  set buffer_x [expr {[$pin xMin] - [[$leaf_buffer getMaster] getWidth] - round($macro_halo * $dbu)}]
+  set buffer_x [expr {[$pin xMin] - [$macro_clock_master getWidth] - round($macro_halo * $dbu)}]
   $buffer setLocation $buffer_x [$pin yMin]
   $buffer setPlacementStatus PLACED
   puts "Macro clock $macro_name/$pin_name: own buffer beside leaf [$best getName] of $root_name"
@@ -275,9 +323,9 @@ puts [format "cfg_clk: %d delay buffers, mean arrival %.1f ps before core_clk" $
 # no clock on it, so the placement repairs strung inverters along it as on
 # any long input net: in run r04 the register interface's flops got test_clk
 # 350 ps after the core's, and 21 register-interface inputs missed shift hold
-# by up to 282 ps. The net is rebuilt here as a clock: the pin buffer drives
-# the core mux and one buffer for each other group of root muxes (the lanes'
-# and cfg_clk's with their copies). The cfg branch then gets delay buffers
+# by up to 282 ps. The net is rebuilt here as a clock: the pin buffer drives a
+# trunk buffer, which drives the core mux and one buffer for each other group
+# of root muxes (the lanes' and cfg_clk's with their copies). The cfg branch then gets delay buffers
 # until its flops' mean arrival in shift mode is within half a step of the
 # core flops', as cfg_clk's own branch does in the functional mode, and every
 # net and cell of the test clock is left alone by the later repairs.
@@ -385,19 +433,29 @@ proc test_clock_buffer {block master name input x y} {
   return $net
 }
 
-set test_cells [list $test_pin_buffer]
-set test_nets [list $test_root]
+# The pin buffer (a BUFx2 from the port buffering) drove 400 um of wire to
+# all three groups in run r05, with 0.47 ns of slew at the groups' buffers.
+# It becomes the tree's root buffer and drives one trunk buffer beside the
+# core mux, which drives the core mux and the two group buffers, so every
+# group sees the same two levels.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+$test_pin_buffer setDoNotTouch 0
+$test_pin_buffer swapMaster $root_master
+set core_mux_box [[[lindex [dict get $test_mux_pins core] 0] getInst] getBBox]
+set test_trunk [test_clock_buffer $block $root_master test_clock_trunk $test_root \
+  [$core_mux_box xMin] [expr {[$core_mux_box yMin] + round($row_height * $dbu)}]]
+set test_cells [list $test_pin_buffer [$block findInst test_clock_trunk]]
+set test_nets [list $test_root $test_trunk]
 foreach iterm [dict get $test_mux_pins core] {
-  $iterm connect $test_root
+  $iterm connect $test_trunk
 }
 # The lane muxes lie in the lane fences, so their buffer goes just east of them
-set root_master [[ord::get_db] findMaster $clock_root_buffer]
 lassign [pins_centre [dict get $test_mux_pins lane]] lane_x lane_y
 set lane_x_max 0
 foreach iterm [dict get $test_mux_pins lane] {
   set lane_x_max [expr {max($lane_x_max, [[[$iterm getInst] getBBox] xMax])}]
 }
-set lane_net [test_clock_buffer $block $root_master test_clock_lanes $test_root \
+set lane_net [test_clock_buffer $block $root_master test_clock_lanes $test_trunk \
   [expr {$lane_x_max + round(20 * $dbu)}] $lane_y]
 foreach iterm [dict get $test_mux_pins lane] {
   $iterm connect $lane_net
@@ -405,7 +463,7 @@ foreach iterm [dict get $test_mux_pins lane] {
 lappend test_cells [$block findInst test_clock_lanes]
 lappend test_nets $lane_net
 lassign [pins_centre [dict get $test_mux_pins cfg]] cfg_x cfg_y
-set cfg_net [test_clock_buffer $block $root_master test_clock_cfg $test_root $cfg_x $cfg_y]
+set cfg_net [test_clock_buffer $block $root_master test_clock_cfg $test_trunk $cfg_x $cfg_y]
 foreach iterm [dict get $test_mux_pins cfg] {
   $iterm connect $cfg_net
 }
@@ -413,30 +471,44 @@ lappend test_cells [$block findInst test_clock_cfg]
 lappend test_nets $cfg_net
 global_connect
 
-# Balance the cfg branch against the core in shift mode
+# Balance the cfg and lane branches against the core in shift mode. With
+# the lane branch left as built, the lane flops got test_clk 54 to 71 ps
+# before the core flops, which the hold repair would have padded on the Gray
+# buses.
 read_constraints_behind_tree $::env(LAYOUT_SHIFT_SDC)
 estimate_parasitics -placement
 set core_mux_output [[[[lindex [dict get $test_mux_pins core] 0] getInst] findITerm Y] getNet]
-set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $cfg_net]}]
-set test_stages 0
-while {$gap > $clock_delay_step / 2} {
-  set delayed [test_clock_buffer $block $delay_master "test_clock_cfg_delay_$test_stages" $cfg_net $cfg_x $cfg_y]
-  foreach iterm [dict get $test_mux_pins cfg] {
-    $iterm disconnect
-    $iterm connect $delayed
+set test_branch_x(cfg) $cfg_x
+set test_branch_y(cfg) $cfg_y
+set test_branch_net(cfg) $cfg_net
+set test_branch_x(lane) [expr {$lane_x_max + round(20 * $dbu)}]
+set test_branch_y(lane) $lane_y
+set test_branch_net(lane) $lane_net
+foreach group {cfg lane} {
+  set branch_net $test_branch_net($group)
+  set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $branch_net]}]
+  set test_stages 0
+  while {$gap > $clock_delay_step / 2} {
+    set name "test_clock_${group}_delay_$test_stages"
+    set delayed [test_clock_buffer $block $delay_master $name $branch_net $test_branch_x($group) $test_branch_y($group)]
+    foreach iterm [dict get $test_mux_pins $group] {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    lappend test_cells [$block findInst $name]
+    lappend test_nets $delayed
+    set branch_net $delayed
+    incr test_stages
+    if {$test_stages > 20} {
+      error "test_clk at the $group flops still $gap ps ahead of the core flops after 20 delay buffers"
+    }
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $branch_net]}]
   }
-  lappend test_cells [$block findInst "test_clock_cfg_delay_$test_stages"]
-  lappend test_nets $delayed
-  set cfg_net $delayed
-  incr test_stages
-  if {$test_stages > 20} {
-    error "test_clk at the cfg flops still $gap ps ahead of the core flops after 20 delay buffers"
-  }
-  estimate_parasitics -placement
-  set gap [expr {[mean_arrival $core_mux_output] - [mean_arrival $cfg_net]}]
+  global_connect
+  puts [format "test_clk: %d delay buffers on the %s branch, its flops' mean arrival %.1f ps before the core flops' in shift mode" \
+    $test_stages $group $gap]
 }
-global_connect
-puts [format "test_clk: %d delay buffers on the cfg branch, its flops' mean arrival %.1f ps before the core flops' in shift mode" $test_stages $gap]
 foreach iterm [dict get $test_mux_pins lane] {
   set lane_output [[[$iterm getInst] findITerm Y] getNet]
   puts [format "test_clk: [[$iterm getInst] getName] flops' mean arrival %.1f ps before the core flops' in shift mode" \

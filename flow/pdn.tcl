@@ -13,6 +13,10 @@
 #   M6        0.288  10.8   1.3 ohm/um       44 uA/um over 21.6 um spans: 3.4 mV
 #   M8, M9    1.6    21.6   0.25 ohm/um      pins along every M9 strap: under 1 mV
 #
+# Run r05 measured 62 mW in the macros (5.5 mW in each register file) and
+# 34 mW in the logic, and a drop of 30 mV on VSS at the register files, so
+# M7 now has twice the pitch of M9 (see the settings).
+#
 # That is about 8 mV for the logic. A bank takes 2.1 mA through the eight
 # macro straps that cross it, well under 1 mV more. The rest of the budget is
 # left for the logic figure, which is only an estimate here.
@@ -30,11 +34,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset [expr {$m6_pitch / 4}]
-# M7 straps lie under the M9 straps, so that each via level gets its own
-# array. A stack straight from M6 to M9 leaves M7 pads as wide as an M9
-# strap, over the M7 width limit of 0.64 um.
+# M7 straps lie under the M9 straps and halfway between them, so that each
+# via level gets its own array. A stack straight from M6 to M9 leaves M7 pads
+# as wide as an M9 strap, over the M7 width limit of 0.64 um.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m7_pitch / 4 + ($m9_width - $m7_width) / 2}]
+  -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m9_pitch / 4 + ($m9_width - $m7_width) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \

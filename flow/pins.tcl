@@ -1,5 +1,6 @@
 # Pin placement by interface. Since RTL freeze every group is placed in
-# the order given here, so that the pin order no longer follows placement.
+# the fixed order of the settings, so that the pin order no longer follows
+# the netlist or the placement.
 
 proc ports_matching {args} {
   set names {}
@@ -15,6 +16,15 @@ proc ports_matching {args} {
   return [lsort -dictionary $names]
 }
 
+# Ports of a fixed pin order: each pattern's ports in turn
+proc ordered_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[ports_matching $pattern]
+  }
+  return $names
+}
+
 proc edge_span {edge from to} {
   return [format "%s:%.3f-%.3f" $edge $from $to]
 }
@@ -26,7 +36,8 @@ set pin_pitch [expr {2 * $m4_pitch}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set center_y [expr {$core_y1 - ($lane + 0.5) * $lane_pitch}]
   set data [ports_matching "lane${lane}_data*"]
-  set order [concat [lrange $data 0 15] lane_rclk$lane lane${lane}_rst_n [lrange $data 16 end]]
+  set order [concat [lrange $data 0 [expr {$lane_pin_split - 1}]] lane_rclk$lane lane${lane}_rst_n \
+    [lrange $data $lane_pin_split end]]
   set half [expr {[llength $order] * $pin_pitch}]
   set_io_pin_constraint -pin_names $order -group -order
   set_io_pin_constraint -pin_names $order \
@@ -34,7 +45,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Flits and completions leave east, level with the middle band
-set east_ports [concat [ports_matching flit_*] [ports_matching cpl_*]]
+set east_ports [ordered_ports $pin_order_east]
 set_io_pin_constraint -pin_names $east_ports -group -order
 set_io_pin_constraint -pin_names $east_ports \
   -region [edge_span right [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]]
@@ -43,8 +54,7 @@ set_io_pin_constraint -pin_names $east_ports \
 # third, east of lane 3's region
 set west_end [expr {$core_x0 + $lane_region_width + $lane_sync_width}]
 set third_end [expr {$core_x0 + $west_third * $core_width}]
-set south_ports [concat [ports_matching desc_*] [ports_matching nack_*] test_mode scan_en \
-  [ports_matching scan_in*] [ports_matching scan_out*]]
+set south_ports [ordered_ports $pin_order_south]
 set_io_pin_constraint -pin_names $south_ports -group -order
 set_io_pin_constraint -pin_names $south_ports \
   -region [edge_span bottom $west_end $third_end]
@@ -52,13 +62,13 @@ set_io_pin_constraint -pin_names $south_ports \
 # Core clock, test clock and core reset in the channel between the second
 # and third south bank pairs
 set clock_x [expr {$row_x0 + 4 * $bank_width + 1.5 * $bank_channel}]
-set clock_ports {test_clk core_clk core_rst_n}
+set clock_ports [ordered_ports $pin_order_clock]
 set_io_pin_constraint -pin_names $clock_ports -group -order
 set_io_pin_constraint -pin_names $clock_ports \
   -region [edge_span bottom [expr {$clock_x - 2}] [expr {$clock_x + 2}]]
 
 # Register interface on the north edge's west third
-set north_ports [concat cfg_clk cfg_rst_n [ports_matching s_axi_*]]
+set north_ports [ordered_ports $pin_order_north]
 set_io_pin_constraint -pin_names $north_ports -group -order
 set_io_pin_constraint -pin_names $north_ports \
   -region [edge_span top $west_end $third_end]

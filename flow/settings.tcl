@@ -108,6 +108,15 @@ set pin_keepout_width 0.192
 set pin_hor_layer M4
 set pin_ver_layer M5
 set west_third 0.3333
+# Pin order, fixed at RTL freeze. Each group is placed in the order of its
+# patterns, and the ports of one pattern in dictionary order (bit 0 first).
+# A lane's pins are its first lane_pin_split data bits, its clock and reset,
+# and then the other data bits.
+set pin_order_east {flit_* cpl_*}
+set pin_order_south {desc_* nack_* test_mode scan_en scan_in* scan_out*}
+set pin_order_north {cfg_clk cfg_rst_n s_axi_*}
+set pin_order_clock {test_clk core_clk core_rst_n}
+set lane_pin_split 16
 
 # Power grid
 set rail_width 0.018
@@ -116,7 +125,10 @@ set m5_pitch 10.8
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
-set m7_pitch 21.6
+# M7 at half the M9 pitch: in run r05 the three register files (5.5 mW each)
+# dropped 30 mV on VSS, most of it along the M6 straps to an M7 strap of
+# their net up to 10.8 um away
+set m7_pitch 10.8
 set m8_width 1.6
 set m8_pitch 21.6
 set m9_width 1.6

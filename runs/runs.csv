@@ -14,3 +14,13 @@ r04,place,synthesis 01:10 (74959 cells),33.8,0.0,34.9,,,81102,13390.6,48087.8,53
 r04,cts,synthesis 01:10 (74959 cells),30.6,0.0,5.4,,,91878,14352.6,48087.8,55.4,2.4
 r04,route,synthesis 01:10 (74959 cells),27.4,0.0,4.7,12,0,95361,14605.8,48087.8,55.9,1.3
 r04,final,synthesis 01:10 (74959 cells),27.8,0.0,4.6,12,0,95361,14605.8,48087.8,55.9,0.6
+r05,floorplan,synthesis 03:43 (74869 cells),-1392.6,-212368.1,9.2,,,74850,12925.8,48087.8,52.4,0.1
+r05,place,synthesis 03:43 (74869 cells),32.9,0.0,31.5,,,81022,13408.6,48087.8,53.4,0.7
+r05,cts,synthesis 03:43 (74869 cells),31.9,0.0,5.1,,,90486,14295.9,48087.8,55.3,1.3
+r05,route,synthesis 03:43 (74869 cells),34.7,0.0,8.7,19,0,94176,14596.4,48087.8,55.9,0.9
+r05,final,synthesis 03:43 (74869 cells),34.7,0.0,8.7,19,0,94176,14596.4,48087.8,55.9,0.1
+r07,floorplan,synthesis 03:43 (74869 cells),-1392.6,-212368.1,9.2,,,74850,12925.8,48087.8,52.4,0.1
+r07,place,synthesis 03:43 (74869 cells),32.9,0.0,31.5,,,81022,13408.6,48087.8,53.4,0.7
+r07,cts,synthesis 03:43 (74869 cells),25.3,0.0,5.0,,,88831,14160.1,48087.8,55.0,1.4
+r07,route,synthesis 03:43 (74869 cells),24.5,0.0,8.4,13,0,91865,14410.5,48087.8,55.5,0.8
+r07,final,synthesis 03:43 (74869 cells),24.5,0.0,8.4,13,0,91865,14410.5,48087.8,55.5,0.1
