@@ -170,8 +170,15 @@ sequence number. A plain completion is counted in the first cycle that
 write. The latest is taken because the testbench also sends acknowledgments
 100 sequence numbers ahead of the window, which name a later write. A sample is
 without contention when no other ``rack_valid`` came in the 10 cycles before
-its own, and the completion FIFO was empty and ``cpl_ready`` high from the
-acknowledgment to the completion. The design intends 9 cycles.
+its own, the acknowledgment queue was empty when it came, the write's NAND
+acknowledgment had been taken more than 10 cycles before it, and the
+completion FIFO was empty and ``cpl_ready`` high from the acknowledgment to the
+completion. The design intends 9 cycles. The conditions on the queue and on
+the NAND acknowledgment were added once the testbench began holding back the
+peer's and the back end's answers until a write's window entry is certain:
+with only the first and last condition, one workload sample of 63 cycles
+(an isolated acknowledgment that found others still queued) was counted as
+uncontended.
 
 At the end of a run the probe prints its counts, a histogram of every join
 latency, ``FIGURE flit_latency_cycles`` (the largest flit latency) and
@@ -195,69 +202,44 @@ but does not fail this check. The limits can be changed with ``--flit-max`` and
 Results
 -------
 
-The layout checks ran on ``build/layout/3_place`` (82,335 logic cells, 20,351
-scan flops). The clock report also ran on a trial clock tree, built on a copy
-of an earlier placement only to exercise the check, with 818 buffers on
-``core_clk`` and one on ``cfg_clk``, and with no balancing between them.
+Every check ran on the routed layout of run r08 (``make own-checks`` on
+``build/layout/minium_dbe.def``, extracted with the kit's rules, 91,831 logic
+cells and 19,785 scan flops), at commit ``ed0d72b`` with the latency probe as
+changed after it (see above).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 22 78
 
    * - Check
-     - Input
-     - Verdict
+     - Verdict on run r08
    * - ``gray-spread``
-     - placed
-     - PASS, worst bit 144.1 ps (SS, ``rd_gray3`` bit 3), worst spread 26.6 ps (SS, ``rd_gray1``)
-   * - ``gray-spread``
-     - trial tree
-     - PASS, worst bit 154.8 ps, worst spread 27.9 ps
+     - PASS, worst bit 196.4 ps (limit 800), worst spread 47.1 ps (limit 150), 8 buses at SS, TT and FF
    * - ``clock-report``
-     - placed
-     - FAIL, no clock tree on any of the six clocks
-   * - ``clock-report``
-     - trial tree
-     - FAIL, ``cfg_clk`` insertion 230.6 ps from ``core_clk``'s at SS. ``core_clk`` insertion 294.4 ps and worst skew 42.0 ps pass
+     - PASS, ``core_clk`` insertion 323.8 ps (limit 350) and worst skew 56.6 ps (limit 80) at SS; every lane tree under 16 ps of skew
    * - ``slvt-share``
-     - placed
-     - PASS, SLVT 4.4%, LVT 32.5%, RVT 63.1%
+     - PASS, SLVT 2.0% (limit 25%), LVT 28.3%, RVT 69.7% of 91,831 logic cells
    * - ``scan-shift``
-     - placed
-     - PASS, chains 0 to 6 of 2,383 flops, chain 7 of 2,380, chain 8 of 58 and chains 9 to 12 of 308
+     - PASS, 13 chains hold all 19,785 scan flops and shift 64 bits each after their length (up to 2,376 cycles)
    * - ``reset-xcheck``
-     - RTL
-     - PASS, 26,370 samples known
+     - PASS, 26,370 output samples known (RTL)
    * - ``reset-xcheck-netlist``
-     - placed
-     - PASS, 26,370 samples known. With ``scan_out`` still in the list it failed, unknown in all 2,930 of its samples and the other nine outputs known
+     - PASS, 26,370 output samples known (routed netlist)
    * - ``latency-figures``
-     - RTL
-     - PASS, flit latency 6 cycles in every flit and join latency 9 cycles without contention
+     - PASS, flit latency 6 cycles (limit 7), join latency without contention 9 to 10 cycles (limit 10): workload 9 cycles over 24 completions, skew 9 to 10 cycles over 49
 
-The latency figures of both runs are below. Every testbench run passed.
+The same checks on run r05's routed layout (before the clock port and macro
+clock buffer changes) failed ``clock-report`` with ``core_clk`` insertion
+378.5 ps and skew 82.5 ps at SS, both from the bank clock pins, each driven by
+a copy of a BUFx4 leaf buffer; the flops alone reached 357.7 ps. Run r06 and
+later give every macro clock pin a BUFx12 and take out the second buffer
+behind each clock port. The other checks passed on r05 as well.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Run
-     - Flit latency
-     - Join latency without contention
-     - Join latency, all plain completions
-   * - ``workload``
-     - 6 cycles, 549 flits
-     - 9 cycles, 25 completions
-     - 9 to 52 cycles, 13,158 completions (2,810 at 9)
-   * - ``skew``
-     - 6 cycles, 6,598 flits
-     - 9 cycles, 87 completions
-     - 9 to 64 cycles, 6,215 completions (191 at 9)
-
-The long join latencies come from the bursts, where completions queue behind
-each other at one a cycle. The testbench's own pin-to-pin figures for the same
-runs are 11 and 17 cycles, because they count from the lane words at the pins
-and include the elastic buffers and synchronizers.
+The long join latencies in the histograms come from the bursts, where
+completions queue behind each other at one a cycle. The testbench's own
+pin-to-pin figures for the same runs are 11 and 17 cycles, because they count
+from the lane words at the pins and include the elastic buffers and
+synchronizers.
 
 Seen to fail
 ------------

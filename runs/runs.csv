@@ -24,3 +24,8 @@ r07,place,synthesis 03:43 (74869 cells),32.9,0.0,31.5,,,81022,13408.6,48087.8,53
 r07,cts,synthesis 03:43 (74869 cells),25.3,0.0,5.0,,,88831,14160.1,48087.8,55.0,1.4
 r07,route,synthesis 03:43 (74869 cells),24.5,0.0,8.4,13,0,91865,14410.5,48087.8,55.5,0.8
 r07,final,synthesis 03:43 (74869 cells),24.5,0.0,8.4,13,0,91865,14410.5,48087.8,55.5,0.1
+r08,floorplan,synthesis 03:43 (74869 cells),-1392.6,-212368.1,9.2,,,74850,12925.8,48087.8,52.4,0.1
+r08,place,synthesis 03:43 (74869 cells),32.9,0.0,31.5,,,81022,13408.6,48087.8,53.4,0.8
+r08,cts,synthesis 03:43 (74869 cells),28.8,0.0,5.8,,,88842,14162.7,48087.8,55.0,1.5
+r08,route,synthesis 03:43 (74869 cells),10.4,0.0,7.9,22,0,91831,14390.4,48087.8,55.4,1.1
+r08,final,synthesis 03:43 (74869 cells),10.4,0.0,7.9,22,0,91831,14390.4,48087.8,55.4,0.1

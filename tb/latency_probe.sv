@@ -21,6 +21,7 @@ module latency_probe;
   typedef struct {
     longint cycle;
     bit isolated;
+    bit local_first;
   } rack_entry_t;
 
   longint cycle = 0;
@@ -111,6 +112,11 @@ module latency_probe;
 
   // Join path
   rack_entry_t rack_by_key [logic [CONN_W+SEQ_W-1:0]][$];
+  // Cycle of the latest NAND acknowledgment of each write. A completion only
+  // measures the join when its local acknowledgment was taken well before the
+  // remote one, and the remote one finds the acknowledgment queue empty;
+  // otherwise it waits for the back end or for other acknowledgments.
+  longint nack_by_key [logic [CONN_W+SEQ_W-1:0]];
   longint last_rack_cycle = -1000;
   longint last_busy_cycle = -1;
   bit cpl_held = 0;
@@ -130,6 +136,7 @@ module latency_probe;
 
     if (bench.dut.core_rst) begin
       rack_by_key.delete();
+      nack_by_key.delete();
       cpl_held = 0;
     end else begin
       // A completion is counted in the first cycle it is offered. We take the
@@ -148,7 +155,7 @@ module latency_probe;
           if (join_samples == 0 || latency < join_min) join_min = latency;
           if (join_samples == 0 || latency > join_max) join_max = latency;
           join_samples++;
-          if (rack.isolated && last_busy_cycle < rack.cycle) begin
+          if (rack.isolated && rack.local_first && last_busy_cycle < rack.cycle) begin
             if (quiet_samples == 0 || latency < quiet_min) quiet_min = latency;
             if (quiet_samples == 0 || latency > quiet_max) quiet_max = latency;
             quiet_samples++;
@@ -157,9 +164,16 @@ module latency_probe;
       end
       cpl_held = bench.dut.cpl_valid && !bench.dut.cpl_ready;
 
+      if (bench.dut.nack_valid && bench.dut.nack_ready) begin
+        key = {bench.dut.nack_data[NACK_CONN_LSB +: CONN_W], bench.dut.nack_data[NACK_SEQ_LSB +: SEQ_W]};
+        nack_by_key[key] = cycle;
+      end
+
       if (bench.dut.u_flit.rack_valid) begin
         key = {bench.dut.u_flit.rack_conn, bench.dut.u_flit.rack_seq};
-        rack_by_key[key].push_back('{cycle: cycle, isolated: cycle - last_rack_cycle > ISOLATION_CYCLES});
+        rack_by_key[key].push_back('{cycle: cycle, isolated: cycle - last_rack_cycle > ISOLATION_CYCLES,
+                                     local_first: nack_by_key.exists(key) && cycle - nack_by_key[key] > ISOLATION_CYCLES
+                                                  && !bench.dut.ack_valid});
         last_rack_cycle = cycle;
       end
     end
@@ -182,6 +196,8 @@ module latency_probe;
     $display("latency probe results");
     $display("latency probe: flit latency %0d to %0d cycles over %0d flits, %0d forwarded flits not sent east",
              flit_min, flit_max, flit_samples, flits_not_east);
+    $display("latency probe: without contention means an isolated remote acknowledgment that finds the acknowledgment queue empty and whose local one was taken over %0d cycles before it, with cpl_ready high and the completion queue empty until the completion",
+             ISOLATION_CYCLES);
     $display("latency probe: join latency without contention %0d to %0d cycles over %0d completions",
              quiet_min, quiet_max, quiet_samples);
     $display("latency probe: join latency overall %0d to %0d cycles over %0d completions, %0d plain completions without an acknowledgment flit",
