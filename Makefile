@@ -51,7 +51,14 @@ ci: check place equivalence early check_floorplan
 # Own checks, outside CI. Each prints its verdict, and -k lets every one run.
 .PHONY: own-checks
 own-checks:
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hand-mutants
+
+# Stand-in for the sign-off mutants in dbe_lane_rx and dbe_retire_scanner,
+# which the command's mutant flow cannot simulate (see signoff/pending)
+.PHONY: hand-mutants
+hand-mutants:
+	$(call run_check,hand_mutants,$(CHECKS_DIR)/hand_mutants.log,\
+	  python3 scripts/hand_mutants.py --jobs 4 --threads 8 tests/mutants/hand_mutants.txt $(CHECKS_DIR)/hand_mutants)
 
 # Sign-off of the whole flow, from synthesis to GDS. The own checks and the
 # sign-off run both go ahead, and the target fails if either does. The

@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command judges timing, crossings, power and the testbench, but a
 few rules of the specification fall outside what it measures. We check those
-ourselves with seven make targets, which ``make own-checks`` runs together and
+ourselves with eight make targets, which ``make own-checks`` runs together and
 ``make signoff`` runs before the sign-off command. They are not part of CI,
 because most of them need a layout.
 
@@ -48,6 +48,10 @@ not hide the others. Logs and reports go to ``build/checks``.
      - flit latency from the elastic-buffer read, join latency from the CRC check, both inside the design
      - RTL under the testbench's ``workload`` and ``skew`` runs
      - 7 and 10 core cycles
+   * - ``hand-mutants``
+     - mutants of ``dbe_lane_rx`` and ``dbe_retire_scanner``, which the sign-off command's mutant flow cannot simulate, judged by every testbench run
+     - RTL, ``tests/mutants/hand_mutants.txt``
+     - 14 of 20 caught
 
 By default every check reads the final layout, ``build/layout/minium_dbe.def``,
 and a netlist written from it into ``build/checks``. Another stage is checked by
@@ -199,6 +203,32 @@ its end and the probe still reports. A failed testbench is named in the verdict
 but does not fail this check. The limits can be changed with ``--flit-max`` and
 ``--join-max``.
 
+Hand mutants
+------------
+
+The sign-off command's mutant check reads the RTL through Yosys and simulates
+what Yosys writes. For ``dbe_lane_rx`` and ``dbe_retire_scanner`` that goes
+wrong with no mutant on: Yosys writes their stores at a variable offset
+(``eb_storage[wr_bin_q*32 +: 32]``, ``durable_points[s5_conn*8 +: 8]``) as
+part-selects at a negative index, which Verilator places wrongly, so the link
+never locks and every run fails before a mutant is drawn. That check stays
+open in ``signoff/pending`` as a tool fault, and this one stands in for the two
+modules only.
+
+``scripts/hand_mutants.py`` reads ``tests/mutants/hand_mutants.txt``: 20
+mutants, 8 in ``dbe_lane_rx`` and 12 in ``dbe_retire_scanner``, each one change
+to one line of the kinds the sign-off command draws (a condition or a result
+bit inverted, a constant bit flipped, a register bit stuck at 0, a reset
+assignment dropped). The list was drawn by the rule at its head, which numbers
+the candidate lines of each module and takes evenly spaced numbers; the picks
+were not changed after seeing results. The script first builds and runs the
+unmutated design with every testbench run of ``design.json`` (all must pass),
+then each mutant in a copy of the sources, built in Verilator as the sign-off
+command builds the bench. A mutant is caught when a run fails, stops with an
+error or times out (60 s). The bar is 14 of 20, the sign-off command's bar for
+control logic. A change text that does not occur exactly once, a build failure
+or a failing unmutated run fails the check.
+
 Results
 -------
 
@@ -227,6 +257,8 @@ changed after it (see above).
      - PASS, 26,370 output samples known (routed netlist)
    * - ``latency-figures``
      - PASS, flit latency 6 cycles (limit 7), join latency without contention 9 to 10 cycles (limit 10): workload 9 cycles over 24 completions, skew 9 to 10 cycles over 49
+   * - ``hand-mutants``
+     - PASS, 18 of 20 caught (bar 14): ``dbe_lane_rx`` 8 of 8, ``dbe_retire_scanner`` 10 of 12, in 6.5 minutes at commit ``840ca5b``. Survivors: R007 (reset of ``barrier_held`` dropped), which changes the scan order after a core reset but breaks no ordering rule, so only a cycle-exact check of the scan order would see it; and R057 (reset of ``s4_valid`` dropped), which we read as changing no output, since the one stale pass writes back reset values, but which has not been proved
 
 The same checks on run r05's routed layout (before the clock port and macro
 clock buffer changes) failed ``clock-report`` with ``core_clk`` insertion
@@ -292,11 +324,15 @@ Each check was run once on a bad input and failed as below.
    * - ``latency-figures``
      - ``VERILATOR=false``, so the probe cannot be built
      - FAIL, the probe did not build
+   * - ``hand-mutants``
+     - a list whose change text occurs nowhere in ``dbe_lane_rx.sv``
+     - FAIL, the text found 0 times, not once
+   * - ``hand-mutants``
+     - a list of one mutant that swaps the operands of an AND in ``dbe_retire_scanner``, with a bar of 1 of 1
+     - FAIL, 0 of 1 caught (the mutant survived every run)
 
 Not run
 -------
 
-The routed layout does not exist yet, so neither the extraction path of the
-timing checks nor a read of extracted SPEF has been run, and the clock report
-has not seen the flow's own tree. The latency check has run with seed 1 only,
-and only on the RTL.
+The latency check has run with seed 1 only, and only on the RTL. The hand
+mutants ran with seed 1 only, and only the 20 mutants of the list.
