@@ -245,7 +245,12 @@ Results
 -------
 
 On the RTL, in Verilator with ``+period_ns=1`` and seed 1, as the sign-off
-command's bench check runs them (one build, then the eight runs):
+command's bench check runs them (one build, then the eight runs). The verdicts
+are those of the whole sign-off run r08 at commit ``ed0d72b``, which also
+passed the eight runs on the synthesized and the final netlist from three random
+starts and from all ones (gate simulation), and measured coverage at 99.25% of
+lines and 98.17% of branches; the times and figures are from the bench check
+run just before it on the same bench:
 
 .. list-table::
    :header-rows: 1

@@ -11,36 +11,51 @@ register files.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design has been placed, clock-tree built and routed
-at full size, but no sign-off run has passed. Open items stand in `signoff/pending`,
-and the run records in `runs/` say what failed.
+**Status: not signed off.** The whole sign-off run r08 on the routed design
+(commit `ed0d72b`) passed every check but two, both listed in `signoff/pending`:
+`mutants`, where the sign-off command's mutant flow cannot simulate two of the
+modules (a tool fault; the project's own `hand-mutants` check stands in), and
+`record`, which is written only once the rest passes. The RTL is frozen (below).
+`runs/r05_freeze.rst` has the runs and their report lines.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +27.5 ps (sign-off, extracted) | r02, `b3a8d6b` |
-| Hold, func mode, SS / TT / FF | WNS >= 0 | +17.9 / +11.2 / +5.2 ps (sign-off) | r02, `b3a8d6b` |
-| Hold, shift mode | WNS >= 0 | **-238 ps** at SS, 122 endpoints (sign-off); -282 ps on 21 AXI inputs after the closure changes (partial sign-off) | r02 `b3a8d6b`; r04 `38280f9` |
-| core_clk insertion delay | <= 350 ps | flops 324 to 345 ps; register-file clock pins up to **419 ps** | r01, `b5a5dc4` |
-| core_clk skew | <= 80 ps | 21 ps at the flops | r01, `b5a5dc4` |
-| Lane clock skew | <= 80 ps | about 3 ps | r01, `b5a5dc4` |
-| Gray-bus spread / per-bit delay | <= 150 ps / <= 800 ps | 26.6 ps / 144.1 ps (placed, estimated wires) | own check on r01 placement |
-| Flit latency, EB read to east port | constant, <= 7 cycles | 6 cycles, every flit | latency probe, `331cf64` |
-| Remote ack to completion, uncontended | <= 10 cycles | 9 cycles | latency probe, `331cf64` |
-| SLVT share of cells | <= 25% | 2.1% | own check on r03 |
-| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | bench workload, `9351e69` |
-| rack_per_kflit, cpl_per_kflit | >= 1000 | 1000, 1218 | bench workload, `9351e69` |
-| Static IR drop per rail | <= 3% | **not measured**: the workload fails on the final netlist | r02 |
-| Cells | about 50,000 (ceiling 100,000) | 73,858 synthesized at DESKEW_DEPTH 8 | r02, `b3a8d6b` |
+| Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +31.4 ps SS, +186.4 ps TT, +255.9 ps FF (sign-off, extracted) | r08, `ed0d72b` |
+| Hold, func mode, SS / TT / FF | WNS >= 0 | +13.3 / +11.3 / +8.1 ps (sign-off) | r08, `ed0d72b` |
+| Setup and hold, shift mode | WNS >= 0 | setup +522 ps, hold +13.3 / +11.3 / +8.1 ps at SS / TT / FF (sign-off) | r08, `ed0d72b` |
+| core_clk insertion delay | <= 350 ps | 267.2 to 323.8 ps at SS, banks and register files included (own check, extracted) | r08, `840ca5b` |
+| core_clk skew | <= 80 ps | 56.6 ps at SS, 34.4 at TT, 25.4 at FF (own check) | r08, `840ca5b` |
+| Lane clock skew | <= 80 ps | 11.5 to 14.9 ps at SS (own check) | r08, `840ca5b` |
+| Gray-bus spread / per-bit delay | <= 150 ps / <= 800 ps | 47.1 ps / 196.4 ps, every corner (own check, extracted) | r08, `840ca5b` |
+| Flit latency, EB read to east port | constant, <= 7 cycles | 6 cycles, every flit | latency probe on the RTL, `840ca5b` |
+| Remote ack to completion, uncontended | <= 10 cycles | 9 to 10 cycles | latency probe on the RTL, `840ca5b` |
+| SLVT share of cells | <= 25% | 2.0% | own check on r08 |
+| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | sign-off bench, r08 |
+| rack_per_kflit, cpl_per_kflit | >= 1000 | 1000, 1284 | sign-off bench, r08 |
+| Static IR drop per rail | <= 3% | VSS 2.94%, VDD 2.37% (sign-off, activity of the workload on the final netlist) | r08, `ed0d72b` |
+| Coverage of the RTL by the bench | 90% of lines and branches | 99.25% of lines, 98.17% of branches, no exclusion | sign-off, r08 |
+| Cells | about 50,000 (ceiling 100,000) | 74,869 synthesized at DESKEW_DEPTH 8; 91,831 logic cells routed | synthesis of r05 to r08 |
 
-The whole sign-off run r02 failed on shift-mode hold, equivalence (macro clock pins
-hung on gated leaf nets by the clock tree stage), gate simulation, DRC in the grid's
-M6 to M9 via stack, clock slew and port buffers; `runs/r02_signoff.rst` has the
-report lines and `signoff/pending` the open items. The flow changes of
-`runs/r03_closure.rst` (run r04) fixed the macro clocks and the grid vias and
-reduced the shift hold and port misses, checked by partial sign-off runs only. The macro figures rest on the
-kit's abstract SRAM models, so power and macro timing are estimates.
+The macro figures rest on the kit's abstract SRAM models, so power, IR drop and
+macro timing are estimates. The cell count is 50% over the planned 50,000: three
+quarters of it is in the context banks' write queues and the scanner.
+
+## RTL freeze
+
+The RTL was frozen at commit `c0834b7`. After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and CI runs the
+sign-off command's coverage check with its other groups.
+
+- Measured synthesis area: 23,316.6 um² (74,869 cells, 19,785 registers), of which
+  12,078.5 um² are the 19 macros and 11,238.1 um² standard cells; 25,004.3 um² with
+  each flop counted at its scan twin's size, as the floorplan counts it.
+- Outline at 52% starting utilization on a 2:1 rectangle: core 309.744 x 155.250 um
+  (48,087.8 um²), die 314.064 x 159.570 um with a 2.16 um margin, die area
+  50,115.2 um².
+- Outline, macro placement (19 origins, checked by the macro stage) and pin order
+  are fixed in `flow/settings.tcl`.
 
 ## Using the repository
 
@@ -48,11 +63,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench groups, synthesis, the
-floorplan and placement, equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed design and the floorplan check. `make signoff` rebuilds
-everything through routing and GDS and runs the whole sign-off and the project's own
-checks. `make model` runs the Murphi protocol models (outside CI; needs `rumur`).
+It runs the sign-off command's lock, design, bench and coverage groups, synthesis,
+the floorplan and placement, equivalence of the placed netlist with the RTL, the
+early sign-off run on the placed design and the floorplan check. `make signoff`
+rebuilds everything through routing and GDS and runs the whole sign-off and the
+project's own checks (`doc/own_checks.rst`), among them `hand-mutants`, which stands
+in for the sign-off mutant check in the two modules that its flow cannot simulate.
+`make model` runs the Murphi protocol models (outside CI; needs `rumur`).
 
 The project needs the installed `signoff` command (the project's sign-off), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator,
