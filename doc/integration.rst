@@ -178,8 +178,9 @@ Pins
    * - north, west third
      - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
 
-The block routes signals on M1 to M7, and its top grid on M8 and M9 carries the
-supply pins, so chip-level signals should be routed around it.
+The block routes signals on M2 to M7 (M1 holds only the cells' pins and rails),
+within the M1 to M7 of the specification, and its top grid on M8 and M9 carries
+the supply pins, so chip-level signals should be routed around it.
 
 Scan
 ----
@@ -205,33 +206,51 @@ domain, chain 8 in the cfg domain and chains 9 to 12 in lanes 0 to 3, on
 ``scan_in[N]`` and ``scan_out[N]``. The chains are stitched in the layout, so the
 RTL drives ``scan_out`` low and leaves ``scan_in`` and ``scan_en`` unconnected.
 Shift timing is budgeted at 0 to 3.0 ns of input and output delay against
-``test_clk``. Only the shift mode is defined. A capture mode, and the chain
-lengths, will be given once the chains are stitched.
+``test_clk``. Only the shift mode is defined; there is no capture mode.
+
+In the routed layout of run r08, chains 0 to 6 hold 2,312 flops each and chain 7
+2,309, chain 8 (cfg) 60 and chains 9 to 12 (lanes) 308 each, 19,785 in all.
+ASAP7's scan flop has only an inverted output, and the stitching inverts at
+every flop, so a chain passes its data inverted when its length is odd: chain 7
+is the one that inverts. The own ``scan-shift`` check shifts a pattern through
+every chain of the routed netlist. In shift mode ``test_clk`` reaches the core
+root mux through a pin buffer and one trunk buffer, and the lane and cfg root
+muxes through a group buffer and delay buffers chosen so that the mean arrival
+of each group's flops is within 15 ps of the core flops' (run r08: cfg 4.1 ps and
+the lanes 13.4 ps early on average, lane 0 21.4 ps).
 
 Power
 -----
 
-The power figures will be filled in from measurement on the routed block, with
-the activity of the workload run. Until then, the supply grid is sized for the
-budgets in the specification: 1.5 mW for each of the sixteen context banks and
-2.0 mW for each of the three register files, 30 mW of macros in all, plus the
-standard cells, with at most 3% static drop on each rail.
+Measured by the sign-off command's power check on the routed block of run r08,
+with the activity of the bench's workload run at 1.0 GHz on the final netlist
+(no glitches, since the simulation has no cell delays):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - total, workload run at 1.0 GHz
-     - to be measured
-   * - of which macros
-     - to be measured
-   * - leakage
-     - to be measured
+   * - total
+     - 125.4 mW
+   * - of which the macros' Liberty views
+     - 61.9 mW (2.8 mW a context bank, 5.5 mW a register file)
+   * - of which the macro budget that the specification adds
+     - 30 mW (1.5 mW a bank, 2.0 mW a register file)
+   * - leakage of the standard cells and macros
+     - 2.5 mW
+   * - static drop, ideal supplies on every M9 strap
+     - VSS 2.94%, VDD 2.37% (limit 3%)
+
+The macros' figures rest on the kit's abstract models and are estimates. The
+register files draw well over their 2.0 mW budget in those models, and the
+drop on VSS beside them is the block's worst; M7 straps every 10.8 um per net
+keep it under the limit. A chip grid that feeds the block through fewer points
+than every M9 strap should check its own drop on top of the block's.
 
 Open items
 ----------
 
-* The layout, and with it the outline, the pin order and the power figures, is
-  not done yet.
-* The scan chain lengths and a capture mode are not defined yet.
+* The sign-off command's mutant check cannot simulate two of the modules (a
+  fault of its mutant flow); the project's own hand-mutant check stands in.
+* No capture mode is defined for scan.
