@@ -249,7 +249,10 @@ The register files stand upright in the central band beside the scanner.
 The power grid has rails on M1 and M2, straps on M5 and M6 and a top grid on M8
 and M9 that carries the supply pins. M5 straps cross every macro to reach its M4
 supply pins. The static drop budget is 3% per rail, with 1.5 mW for each context
-bank and 2.0 mW for each register file.
+bank and 2.0 mW for each register file. The kit's register-file model draws 5.5
+mW, and the drop beside the register files went over 3% (run r05), so M7 straps
+were added at 10.8 um per net, half the M9 pitch, which brought the worst drop to
+2.94% (run r08).
 
 The ``core_clk`` tree starts at its root select just north of the south bank row
 and drives the registers, the sixteen banks and both clocks of each register
