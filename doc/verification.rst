@@ -320,3 +320,8 @@ Not covered
   other modules caught 26 of 30 and 20 of 20 in control logic.
 - Acknowledgment flits are never sent across a reset; a lane reset loses only
   data flits, which the checker then allows to be missing.
+- A word that a lane drives just after its lane reset has begun is not
+  modelled. In the skew run with seed 4 the core saw that lane's pointer and
+  its reset together and never read the word; were it read, the flit it ends
+  would fail its CRC and count in ``CRC_ERRORS``, which the model does not
+  expect, and the run would fail. This has not been seen, but no run forces it.
