@@ -148,3 +148,16 @@ which the macros' Liberty views give about 62 mW.
 The own checks on the r08 layout all passed (``doc/own_checks.rst``). The
 ``record`` check wants a first row in ``runs/signoff.csv``, which a run with
 ``--record`` writes.
+
+Run r08 was then repeated whole with ``--record`` (same commit and layout, 48
+minutes at 8 cores). It gave the same 27 passes and the same figures, and wrote
+the 20 figures of ``runs/signoff.csv``, which is that command's output and is
+committed as written. Its ``record`` item failed only on the pending row,
+which has been removed since::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row minium_dbe:record: remove the row
+           note: 20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL minium_dbe (not signed off): 27 passed; failed: record; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the row gone and the file committed, the open item left is ``mutants``.

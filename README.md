@@ -11,12 +11,14 @@ register files.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The whole sign-off run r08 on the routed design
-(commit `ed0d72b`) passed every check but two, both listed in `signoff/pending`:
-`mutants`, where the sign-off command's mutant flow cannot simulate two of the
-modules (a tool fault; the project's own `hand-mutants` check stands in), and
-`record`, which is written only once the rest passes. The RTL is frozen (below).
-`runs/r05_freeze.rst` has the runs and their report lines.
+**Status: not signed off.** The whole sign-off runs of the routed design at
+commit `ed0d72b` (r08, and its repeat with `--record`, which wrote
+`runs/signoff.csv`) passed every check but one: `mutants`, where the sign-off
+command's mutant flow cannot simulate two of the modules. That is a fault of the
+tool's flow, listed in `signoff/pending` with a reason starting `tool:`; the
+project's own `hand-mutants` check stands in for those two modules
+(`doc/own_checks.rst`). The RTL is frozen (below). `runs/r05_freeze.rst` has the
+runs and their report lines.
 
 ## Targets and results
 
