@@ -103,3 +103,9 @@ min = 1000
 [[goal]]
 figure = "bench_cpl_per_kflit"
 min = 1000
+
+# Outline fixed at RTL freeze: a 2:1 rectangle at 52% starting utilization
+# (core 309.744 x 155.250 um, die 314.064 x 159.570 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50115.2
