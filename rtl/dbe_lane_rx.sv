@@ -60,10 +60,14 @@ module dbe_lane_rx
     end
   end
 
-  // Storage, no reset because a word is read only after the pointer shows it
+  // Storage, no reset because a word is read only after the pointer shows it.
+  // Each word has its own decoded write enable, so every store is at a
+  // constant offset.
   always_ff @(posedge clk) begin
-    if (!full) begin
-      eb_storage[wr_bin_q[ADDR_W-1:0]*LANE_W +: LANE_W] <= lane_word_q;
+    for (int word = 0; word < EB_DEPTH; word++) begin
+      if (!full && wr_bin_q[ADDR_W-1:0] == ADDR_W'(word)) begin
+        eb_storage[word*LANE_W +: LANE_W] <= lane_word_q;
+      end
     end
   end
 

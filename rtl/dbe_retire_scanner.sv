@@ -578,8 +578,12 @@ module dbe_retire_scanner
   always_ff @(posedge clk) begin
     if (rst) begin
       durable_points <= '0;
-    end else if (s5_valid) begin
-      durable_points[s5_conn*SEQ_W +: SEQ_W] <= s5_durable;
+    end else begin
+      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+        if (s5_valid && s5_conn == CONN_W'(conn)) begin
+          durable_points[conn*SEQ_W +: SEQ_W] <= s5_durable;
+        end
+      end
     end
   end
 
