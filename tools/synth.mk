@@ -48,6 +48,15 @@ $(EQCHECK_DIR)/synth/passed: $(EQCHECK_DIR)/synth/inputs.sha256
 	tools/eqcheck/run.sh $(@D) $(SYNTH_DIR)/reference.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 	touch $@
 
+# The RTL against the RTL of the freeze, for a recode after it; outside CI, since it reads the
+# history of the repository
+FREEZE_COMMIT ?= c0834b7
+
+.PHONY: eqcheck-freeze
+
+eqcheck-freeze: $(SYNTH_NETLIST)
+	tools/eqcheck/freeze.sh $(EQCHECK_DIR)/freeze $(FREEZE_COMMIT) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
+
 # The placed netlist has the scan chains, so scan_en is held at 0 and scan_out is compared nowhere.
 eqcheck-placed: $(EQCHECK_DIR)/placed/passed
 
