@@ -9,7 +9,7 @@ flit on a four-lane cross-link. A plain write completes on its remote
 acknowledgment. A flush completes once every older write of its connection holds
 both acknowledgments, and a FUA write once it and every older write do. The
 engine is one flat level, ``minium_dbe``, in ASAP7 at a 1.0 GHz core clock, with
-about 50,000 cells and 19 SRAM macros.
+about 75,000 cells and 19 SRAM macros.
 
 What is seen at the ports and registers is in the interface document, the signals
 between units in the unit boundaries document, and the ordering protocol and its
@@ -219,11 +219,17 @@ therefore stated as a backlog and not as a stall length: a consumer that stalls
 60 cycles, runs 20 and stalls again overflows on the second stall.
 
 Deskew depth. DESKEW_DEPTH may be set from 8 to 16 words, and is chosen to bring
-the first full synthesis nearest to the planned 50,000 cells. That synthesis gave
-75,443 cells at 12 words, three quarters of them in the context store and the
-scanner, so the smallest depth, 8 words, is nearest. It tolerates 10.24 ns of lane
-skew (the plan's 15 ns figure belongs to 12 words) and saves four words of FIFO per
-lane.
+the first full synthesis nearest to the first estimate of 50,000 cells. That
+synthesis gave 75,443 cells at 12 words, three quarters of them in the context
+store and the scanner, so the smallest depth, 8 words, is nearest. It tolerates
+10.24 ns of lane skew (the plan's 15 ns figure belongs to 12 words) and saves four
+words of FIFO per lane.
+
+Size. The first estimate of 50,000 cells undercounted the context banks' write
+queues and the scanner's per-slot logic. At DESKEW_DEPTH 8 the design synthesizes
+to 74,869 cells (19,785 of them registers), and the plan is corrected to that
+measured size, about 75,000 cells, within the ceiling of 100,000. Every unit is at
+its full size, and nothing was added or removed to reach a number.
 
 Floorplan
 ---------
