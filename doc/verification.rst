@@ -124,7 +124,7 @@ come from the bench's own generator, so every simulator draws the same run.
    * - ``+test=lane_reset``
      - each lane reset alone in mid-traffic with core traffic continuing, relock; a register-interface reset during a read, core traffic continuing, and a read in the first cycle after the release (DR-6); lane 2's clock stopped for 20 ns, and then all four lane clocks at 0.8 ns for 300 ns, each followed by a realignment, with ``LINK_OVERFLOWS`` (and for the first ``LOCK_LOSSES``) checked to be nonzero and then cleared
    * - ``+test=resets``
-     - from a random traffic state: every reset together at its minimum length; each lane and the register interface alone at their minimum lengths; the core alone at 32 cycles; a lane reset at each of 8 lane-cycle offsets (DR-6)
+     - from a random traffic state: every reset together at its minimum length; each lane and the register interface alone at their minimum lengths; the core alone at 32 cycles; a lane reset at each of 8 lane-cycle offsets (DR-6); each lane reset four more times with a stray word on its pins as the reset asserts (below)
    * - ``+test=skew``
      - lane 3 trailing lane 0 by DESKEW_DEPTH - 1 words and 0.92 ns (9.88 ns at 8 words, against a tolerated 10.24 ns), six episodes with lanes 1 and 2 moved by 0.21 and 0.43 ns each time (DR-9); data flits whose lane 1 or lanes 1 and 2 carry their marker while locked, which must be forwarded with the lock held; flit and join latency
    * - ``+test=cases``
@@ -156,7 +156,7 @@ starts, so a case does not depend on the cases before it.
    * - ``protocol_fua_alias``
      - a released FUA entry waiting for the FIFO while plain write 272 reuses its number 16
    * - ``protocol_barrier_starvation``
-     - a flush on an idle connection leaves after at most 16 other completions while a stream keeps the FIFO full
+     - a flush on an idle connection, taken while a stream keeps the FIFO full, leaves after at most 16 other completions from its release and by the 17th edge with ``cpl_ready`` high
    * - ``protocol_release_order``
      - write 0 completes before a flush taken at each offset around its acknowledgment flit
    * - ``protocol_bypass_last_write``
@@ -166,6 +166,32 @@ starts, so a case does not depend on the cases before it.
 
 The protocol descriptions beside them (``protocol_*.txt``) also ask that the
 durable point never moves backwards, which cannot be seen at the ports.
+
+The starvation bound of the interface document (Barrier completion order)
+counts from a barrier's release, which cannot be seen at the ports either. So
+``flush_within`` holds ``cpl_ready`` low from before the flush is taken until 44
+cycles after its handshake, one more than the release takes at the latest
+while no credit is returned. Every completion taken after the handshake has
+then passed the released flush, and ``cpl_ready`` returns to the case's
+pattern (high half the time at random) while the stream's acknowledgments wait
+in the queue. With the scanner changed to serve queued acknowledgments first
+and drain a released barrier only when none waits, the flush left after 43 and
+27 other completions at seeds 1 and 2, and the case failed. With the count
+check taken out, the same run failed on the edge check (taken on edge 44).
+
+Stray word at a lane reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets run ends with 16 lane resets, four on each lane in turn, in which
+the peer drives a word that belongs to no flit (``32'h6D3C9A17`` with the lane
+number in the low bits) on the edge before the reset pin falls, so it is on
+the pins as the reset asserts. By the reset rules of the interface document the
+lane still takes it, and it may complete one flit before the reset reaches the
+deskew. After each reset the bench reads ``CRC_ERRORS``. A rise of one is
+accepted and taken into the model, a rise of two or more fails the run, and
+any forwarded flit containing the word fails the flit check. With two stray
+words driven 6 and 12 lane edges before the reset instead, the run failed at
+once (``CRC_ERRORS`` rose by 2).
 
 Workload and figures
 --------------------
@@ -216,8 +242,10 @@ receive path, against 6 for a flit).
 Stated bounds
 -------------
 
-These bounds are the bench's own, since the interface document gives none. A
-flush on an idle connection must complete within 32 cycles of being taken. A
+The starvation bound of a released barrier is in the interface document
+(Barrier completion order) and is checked in ``protocol_barrier_starvation``.
+The bounds below are the bench's own, since the interface document gives none.
+A flush on an idle connection must complete within 32 cycles of being taken. A
 flush taken while the scan of its connection is in flight must complete within
 48 cycles of the later of its handshake and the arrival of the acknowledgment
 flit that makes it durable.
@@ -244,44 +272,72 @@ of the LVT cell.
 Results
 -------
 
-On the RTL, in Verilator with ``+period_ns=1`` and seed 1, as the sign-off
-command's bench check runs them (one build, then the eight runs). The verdicts
-are those of the whole sign-off run r08 at commit ``ed0d72b``, which also
-passed the eight runs on the synthesized and the final netlist from three random
-starts and from all ones (gate simulation), and measured coverage at 99.25% of
-lines and 98.17% of branches; the times and figures are from the bench check
-run just before it on the same bench:
+Every run was simulated on the RTL at seeds 1 to 8, in Verilator with
+``+period_ns=1`` appended last as the sign-off command's bench check runs them,
+and in the simulator in four states. The sign-off command's bench check itself (one
+build, then the eight runs at seed 1) passed all eight. The times are of its
+Verilator binary running the eight runs one after another at seed 1, 14.2 s in
+all against the budget of 40 s, on a machine shared with other builds.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-     - Time
+     - Seeds
+     - Verilator
+     - Four states
+     - Time, seed 1
    * - ``test=workload``
+     - 1 to 8
      - pass
-     - 2.0 s
+     - pass
+     - 1.6 s
    * - ``test=ordering``
+     - 1 to 8
      - pass
-     - 1.5 s
-   * - ``test=stall``
-     - pass
-     - 1.4 s
-   * - ``test=core_reset``
-     - pass
-     - 1.3 s
-   * - ``test=lane_reset``
-     - pass
-     - 1.8 s
-   * - ``test=resets``
      - pass
      - 1.2 s
+   * - ``test=stall``
+     - 1 to 8
+     - pass
+     - pass
+     - 1.0 s
+   * - ``test=core_reset``
+     - 1 to 8
+     - pass
+     - pass
+     - 1.4 s
+   * - ``test=lane_reset``
+     - 1 to 8
+     - pass
+     - pass
+     - 1.1 s
+   * - ``test=resets``
+     - 1 to 8
+     - pass
+     - pass
+     - 2.1 s
    * - ``test=skew``
+     - 1 to 8
      - pass
-     - 3.8 s
+     - pass
+     - 2.6 s
    * - ``test=cases``
+     - 1 to 8
      - pass
-     - 3.5 s
+     - pass
+     - 3.2 s
+
+No run failed, so no cause is listed. Before the starvation case counted from
+the release, ``test=cases`` failed at seeds 2, 4 and 8 (the flush left after 17,
+17 and 19 other completions counted from 9 cycles after its handshake). Those
+counts included completions taken before the flush was released, 12 to 18
+cycles after its handshake, and from the release it was passed by 15, 15 and 16.
+
+The stray word of the resets run was counted as a CRC error in 1, 0, 0, 1, 1,
+0, 2 and 0 of the 16 lane resets at seeds 1 to 8 in Verilator, and in 1, 1, 0,
+3, 1, 0, 2 and 1 in four states. It was never counted twice and never
+forwarded, and the link locked again after every reset.
 
 Workload figures: ``desc_per_kcycle`` 1000, ``nack_per_kcycle`` 1000,
 ``rack_per_kflit`` 1000, ``cpl_per_kflit`` 1284, ``barrier_peak_entries`` 61
@@ -289,13 +345,13 @@ Workload figures: ``desc_per_kcycle`` 1000, ``nack_per_kcycle`` 1000,
 the table was near full), ``flit_latency_cycles`` 11 (9.5 to 10.5 ns) and
 ``join_latency_cycles`` 17 (15.3 to 16.3 ns).
 
-With ``+seed=2`` every run passes except ``test=cases``, where the flush of
-``protocol_barrier_starvation`` leaves after 17 other completions, one more
-than the bench's own bound; this is still open. Seed 3 passes every run.
-
 The single takes at a backlog of 48 in ``test=stall`` lose a plain completion
 with the scanner as it was before its credits were taken back on a take, and
 pass with the current one.
+
+The sign-off command's coverage check on this bench measured 99.25% of lines
+(931 of 938) and 98.17% of branches (376 of 383), as before the changes, against
+90% required. Gate simulation and the mutants were not run on this bench.
 
 Not covered
 -----------
@@ -320,8 +376,18 @@ Not covered
   other modules caught 26 of 30 and 20 of 20 in control logic.
 - Acknowledgment flits are never sent across a reset; a lane reset loses only
   data flits, which the checker then allows to be missing.
-- A word that a lane drives just after its lane reset has begun is not
-  modelled. In the skew run with seed 4 the core saw that lane's pointer and
-  its reset together and never read the word; were it read, the flit it ends
-  would fail its CRC and count in ``CRC_ERRORS``, which the model does not
-  expect, and the run would fail. This has not been seen, but no run forces it.
+- The lane clock phase at which a stray word at a lane reset gets through to
+  the CRC check is not controlled. The resets run counts how often it happened.
+- The starvation bound in random traffic. A barrier's release is not seen at
+  the ports, so the bound is checked only in ``protocol_barrier_starvation``.
+  It was measured inside the design, with a probe outside the bench, at seeds
+  1, 4 and 8 of every run, and it does not hold. Released barriers drain
+  lowest table entry first, so barriers released later leave first, up to 15
+  of them in the skew run at seed 4 with the backlog within 48. Once the
+  backlog passes 48 the remote-acknowledgment queue stays full, and each
+  acknowledgment landing on it is picked with a completion while a credit is
+  left for the barrier, so plain completions picked after the release leave
+  first. In the workload run at seed 1 a flush on connection 54 was released
+  in cycle 8360 and taken in cycle 12214, with ``cpl_ready`` high, after 2,742
+  plain completions (2,736 picked after its release) and 1,111 barrier
+  completions (1,096 released after it). This is open.

@@ -462,6 +462,10 @@ module minium_dbe_tb;
     endcase
   endfunction
 
+  // A word that belongs to no flit, driven on a lane as its reset asserts
+  localparam logic [31:0] STRAY_WORD = 32'h6D3C_9A17;
+  bit [LANES-1:0] lane_stray = '0;
+
   function automatic logic [31:0] lane_edge(int lane);
     int index;
     int slot;
@@ -480,6 +484,10 @@ module minium_dbe_tb;
     while (generated <= index) generate_flit();
     lane_driven[lane] = index;
     lane_driven_valid[lane] = 1;
+    if (lane_stray[lane]) begin
+      lane_stray[lane] = 0;
+      return STRAY_WORD ^ 32'(lane);
+    end
     return slots[index % SLOTS].word[32*lane +: 32];
   endfunction
 
@@ -742,6 +750,8 @@ module minium_dbe_tb;
   realtime measure_cpl_from = 1.0e12;
   realtime measure_cpl_to = 1.0e12;
   int window_completions = 0;
+  longint ready_edges = 0;
+  longint completion_ready_edge [logic [31:0]];
 
   always @(posedge core_clk) begin
     realtime rack_time;
@@ -757,6 +767,7 @@ module minium_dbe_tb;
       end
       model.settle();
       completion_cycle[cpl_data[31:0]] = cycle;
+      completion_ready_edge[cpl_data[31:0]] = ready_edges + 1;
       if (accept_index.exists(cpl_data[31:0]) && accept_index[cpl_data[31:0]] > latest_completed) latest_completed = int'(accept_index[cpl_data[31:0]]);
       completions_taken++;
       if (measure_acks && rack_time >= window_first_ack && rack_time > 0) window_acks_joined++;
@@ -774,6 +785,8 @@ module minium_dbe_tb;
       result = model.remote_ack(landing.conn, landing.seq, $realtime, cycle);
       if (trace) $display("[%0t] cycle %0d acknowledgment %0d.%0d in the queue, %s", $time, cycle, landing.conn, landing.seq, result.name());
     end
+
+    if (cpl_ready) ready_edges++;
 
     // A completion offered must stay until it is taken
     if (cpl_waiting && core_reset_known && !core_reset_seen[1] && !core_reset_seen[2] && (!cpl_valid || cpl_data != cpl_held)) fail("completion withdrawn or changed before it was taken");

@@ -859,10 +859,36 @@
       train_link();
       wait_ready();
     end
+    stray_word_resets();
     background_traffic(800);
     while (!(!workload_on)) @(posedge core_clk);
     wait_drained(5000);
     check_registers("after the lane reset sweep");
+  endtask
+
+  // A stray word on the pins as a lane reset asserts. The lane takes it before
+  // its reset acts, so it may complete one flit before the reset reaches the
+  // deskew, and that flit fails its CRC and is counted once. Whether it gets
+  // that far depends on the lane clock phase against the core clock, so each
+  // lane is reset four times and the count is printed.
+  task automatic stray_word_resets();
+    logic [31:0] value;
+    int counted;
+    counted = 0;
+    for (int step = 0; step < 4 * LANES; step++) begin
+      quiesce_link();
+      repeat (step / LANES) @(posedge lane_clk[step % LANES]);
+      @(negedge lane_clk[step % LANES]);
+      lane_stray[step % LANES] = 1;
+      pulse_lane_reset(step % LANES, 16);
+      train_link();
+      wait_ready();
+      read_register(REG_CRC_ERRORS, value);
+      if (value > model.crc_errors + 1) fail($sformatf("lane %0d reset with a stray word: CRC_ERRORS rose by %0d", step % LANES, value - model.crc_errors));
+      if (value > model.crc_errors) counted++;
+      model.crc_errors = value;
+    end
+    $display("stray word counted as a CRC error in %0d of %0d lane resets", counted, 4 * LANES);
   endtask
 
   // Skew of nearly DESKEW_DEPTH words with the lane phases swept
@@ -931,12 +957,15 @@
   //   desc CONN write|fua|flush     offer a descriptor and wait until it is taken
   //   writes CONN COUNT             plain writes, each with its NAND acknowledgment
   //   nack CONN N                   NAND acknowledgment
+  //   nacks COUNT CONN N [CONN N]   COUNT NAND acknowledgments, in turn on the
+  //                                 connections given, without waiting
   //   rack CONN N                   acknowledgment flit, waiting until it is at the pins
   //   racks CONN FIRST LAST         acknowledgment flits for FIRST to LAST in order
   //   push_rack CONN N              acknowledgment flit, without waiting
   //   stream CONN COUNT             writes in the background, acknowledged by the peer models
   //   flush_within CONN COUNT       flush that must leave after at most COUNT other
-  //                                 completions, counted from 9 cycles after it is taken
+  //                                 completions from its release, and by the (COUNT + 1)th
+  //                                 edge with cpl_ready high
   //   ready 0|1|2                   cpl_ready low, high, or high half the time
   //   wait CYCLES
   //   reset                         core reset, sweep, lock and enable
@@ -944,6 +973,9 @@
   // N counts from the connection's next sequence number when the case starts
   // or after its last reset.
   logic [7:0] case_base [CONNECTIONS];
+
+  // Release of a flush on an idle connection while cpl_ready is low (interface)
+  localparam int RELEASE_WITHIN = 43;
 
   task automatic case_reset();
     quiesce_link();
@@ -961,10 +993,15 @@
     int first;
     int second;
     int third;
+    int fields;
+    int other_conn;
+    int other_n;
     string kind;
     string line;
     logic [31:0] context_word;
     logic [7:0] seq;
+    ready_mode_t saved_mode;
+    longint edges_before;
     file = $fopen(name, "r");
     if (file == 0) begin
       fail($sformatf("cannot open case %s", name));
@@ -1008,6 +1045,13 @@
           push_nack(first, case_base[first] + 8'(second), 0, 0);
           while (nand_queue.size() > 0 || nack_valid) @(posedge core_clk);
         end
+        "nacks": begin
+          fields = $sscanf(line, "%s %d %d %d %d %d", command, first, second, third, other_conn, other_n);
+          for (int i = 0; i < first; i++) begin
+            if (fields == 6 && i % 2 == 1) push_nack(other_conn, case_base[other_conn] + 8'(other_n), 0, 0);
+            else push_nack(second, case_base[second] + 8'(third), 0, 0);
+          end
+        end
         "rack", "racks": begin
           void'($sscanf(line, "%s %d %d %d", command, first, second, third));
           if (command == "rack") third = second;
@@ -1035,12 +1079,23 @@
           end
         end
         "flush_within": begin
+          // The release is not seen at the ports, so cpl_ready is held low from
+          // before the handshake until the flush is certainly released. Every
+          // completion taken after the handshake has then passed the released flush.
+          while (desc_queue.size() > 0) @(posedge core_clk);
+          saved_mode = cpl_mode;
+          cpl_mode = READY_LOW;
+          wait_cycles(2);
           context_word = queue_descriptor(first, KIND_FLUSH);
           wait_accepted(context_word, seq);
-          wait_cycles(9);
           second = completions_taken;
+          wait_cycles(RELEASE_WITHIN + 1);
+          cpl_mode = saved_mode;
+          edges_before = ready_edges;
           wait_completion(context_word, 3000);
+          third = completion_cycle.exists(context_word) ? int'(completion_ready_edge[context_word] - edges_before) : 0;
           if (completions_taken - second - 1 > int'(kind.atoi())) fail($sformatf("%s: flush left after %0d other completions", name, completions_taken - second - 1));
+          else if (third > int'(kind.atoi()) + 1) fail($sformatf("%s: flush taken on edge %0d with cpl_ready high", name, third));
         end
         "ready": cpl_mode = (first == 0) ? READY_LOW : (first == 1) ? READY_HIGH : READY_RANDOM;
         "wait": wait_cycles(first);
