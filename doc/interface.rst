@@ -301,6 +301,41 @@ applied is lost, counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
 Barrier completions are never lost; they wait in the barrier table. A released
 barrier takes the next free FIFO slot ahead of queued remote acknowledgments.
 
+Barrier completion order
+------------------------
+
+A barrier is released by the first scan of its connection after the durable
+point has reached its position. The scanner picks the head of the
+remote-acknowledgment queue whenever a completion credit is free for it, and
+scans a requested connection only in a cycle without such a pick. A flush on a
+connection with nothing outstanding is therefore released 10 cycles after its
+handshake at the earliest, and without contention its completion is taken 16
+cycles after the handshake. While ``cpl_ready`` is low no credit is returned,
+so the queue head can only take credits that were already free, and the scan
+waits at most two cycles for each of them. Such a flush is then released within
+43 cycles of its handshake (10 + 2 x 16 + 1).
+
+Every completion holds one of 16 completion credits from the cycle it is picked,
+or drained for a barrier, until it is taken at the port. Once a barrier is
+released, it takes the next free slot ahead of every queued remote
+acknowledgment, and an acknowledgment that lands on a full queue is applied
+without a completion (stall rule), so nothing picked after the release can
+leave before it. Barriers released earlier take their free slots first, and
+those released later take theirs after it. The completions that leave between a
+barrier's release and its own completion are the ones holding a credit at the
+release and the earlier barriers still waiting. This gives the bound on
+starvation:
+
+* With no other released barrier waiting, at most 16 other completions leave
+  between the release and the barrier's own completion. Each earlier barrier
+  still waiting adds one.
+* The barrier is taken at the latest on the 17th rising edge of ``core_clk``
+  with ``cpl_ready`` high after its release, so within 16 cycles while
+  ``cpl_ready`` stays high, and one edge later for each earlier barrier
+  waiting. It enters the completion pipe within two cycles of the first credit
+  returned and reaches the port six cycles later, while the completions ahead of
+  it leave.
+
 Registers
 ---------
 
@@ -408,4 +443,9 @@ end and the peer, so that no acknowledgment from before the reset remains. The
 ready and valid outputs of each port fall one cycle before the logic behind them
 enters reset and rise no earlier than it leaves, so no port takes a transfer
 while that logic is in reset. A lane reset alone drops the lock; flits already
-past the deskew still leave.
+past the deskew still leave. A lane takes words until its reset acts, on the
+third edge of its clock after the pin falls, and the reset reaches the deskew
+through a core-clock synchronizer. The word on the pins as a lane reset asserts
+can therefore still complete a flit, which is checked like any other. A word
+there that belongs to no flit is either dropped with the reset or counted once
+in ``CRC_ERRORS``, depending on the phase of the lane clock.
