@@ -48,6 +48,29 @@ early: $(PLACED_DEF)
 
 ci: check place equivalence early check_floorplan
 
+# Hand-off views read back with the open tools. The views are not made
+# here, so that a missing one fails the check instead of being rebuilt.
+# Every step runs, because the later ones only need the lists of the
+# abstract step, and the target fails if any step did.
+VIEWS_OUT ?= $(BUILD)/views
+VIEWS_RUN ?= this run
+VIEWS_ENV = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_OUT=$(VIEWS_OUT) VIEWS_RUN="$(VIEWS_RUN)"
+
+define read_views
+	$(VIEWS_ENV) $(2) > $(VIEWS_OUT)/$(1).log 2>&1 || touch $(VIEWS_OUT)/failed
+	@grep -h '^FAIL\|^views\|^Error' $(VIEWS_OUT)/$(1).log || echo "views $(1): no verdict, see $(VIEWS_OUT)/$(1).log"
+endef
+
+.PHONY: check_views
+check_views:
+	mkdir -p $(VIEWS_OUT)
+	rm -f $(VIEWS_OUT)/failed
+	$(call read_views,abstract,openroad -no_init -no_splash -exit scripts/read_views.tcl)
+	$(call read_views,liberty,VIEWS_STEP=liberty sta -no_init -no_splash -threads 2 -exit scripts/read_views.tcl)
+	$(call read_views,gds,$(KLAYOUT_PYTHON) scripts/read_views.py)
+	$(call read_views,timing,VIEWS_STEP=timing sta -no_init -no_splash -threads 2 -exit scripts/read_views.tcl)
+	@test ! -f $(VIEWS_OUT)/failed || { echo "hand-off views: a step failed"; exit 1; }
+
 # Own checks, outside CI. Each prints its verdict, and -k lets every one run.
 .PHONY: own-checks
 own-checks:

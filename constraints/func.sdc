@@ -45,6 +45,8 @@ foreach lane {0 1 2 3} {
 }
 
 # Core ports
+# Delays count from the mean arrival of core_clk at the block's registers, and from the
+# clock edge at the pin while no tree is built.
 set core [at_mean_arrival core_clk]
 set_output_delay {*}$core -max 400 [get_ports flit_*]
 set_output_delay {*}$core -min 0 [get_ports flit_*]
@@ -62,6 +64,8 @@ set_output_delay {*}$core -max 550 [get_ports nack_ready]
 set_output_delay {*}$core -min 0 [get_ports nack_ready]
 
 # AXI4-Lite
+# Delays count from the mean arrival of cfg_clk at the block's registers, and from the
+# clock edge at the pin while no tree is built.
 set cfg [at_mean_arrival cfg_clk]
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]

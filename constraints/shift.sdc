@@ -30,6 +30,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Ports
+# Delays count from the mean arrival of test_clk at the block's registers, and from the
+# clock edge at the pin while no tree is built.
 set test [at_mean_arrival test_clk]
 set data_inputs [get_ports {lane*_data* desc_* nack_* cpl_* s_axi_* scan_in*} -filter "direction == input"]
 set_input_delay {*}$test -max 3000 $data_inputs

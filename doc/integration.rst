@@ -159,28 +159,196 @@ The block meets hold for inputs that change right at the clock edge, and its
 outputs may change right after the edge, so a receiving flop's hold time must be
 covered outside.
 
+Port timing in the Liberty view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views state every arc against the clock edge at the block's clock
+pin, and carry the block's own clock tree as min and max clock tree paths
+(``core_clk`` 264 ps to 382 ps at SS in run r08). The chip must time them with
+propagated clocks. With an ideal clock, OpenSTA takes that tree out of every arc,
+and the clock-to-output of ``desc_ready`` then reads 34 ps instead of 416 ps.
+
+The table compares the slow view of run r08 with flat timing of the same ports
+in the routed design (netlist, SPEF and the functional SDC on the kit's SS
+libraries). Setup is how long before the capturing edge at the pin an input must
+be at the port, hold how long after the edge it must stay, and clock-to-output
+when an output arrives at its port with the 5 fF load. The second column is the
+view behind the SDC's input drivers and 5% cell derates, as a chip would time it.
+Figures are in ps, and neither side counts clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - View
+     - View, drivers and derates
+     - Flat
+     - Flat minus view
+   * - ``desc_valid``
+     - setup to ``core_clk``
+     - 75.2
+     - 76.1
+     - 65.5
+     - -9.7
+   * - ``desc_valid``
+     - hold to ``core_clk``
+     - 207.2
+     - 209.5
+     - 212.1
+     - +4.9
+   * - ``nack_valid``
+     - setup to ``core_clk``
+     - -96.6
+     - -93.7
+     - -97.4
+     - -0.8
+   * - ``desc_ready``
+     - clock to output, max
+     - 415.7
+     - 447.1
+     - 449.1
+     - +33.4
+   * - ``desc_ready``
+     - clock to output, min
+     - 383.5
+     - 372.8
+     - 373.2
+     - -10.3
+   * - ``flit_valid``
+     - clock to output, max
+     - 415.8
+     - 447.1
+     - 449.2
+     - +33.4
+   * - ``cpl_valid``
+     - clock to output, max
+     - 424.4
+     - 456.1
+     - 458.1
+     - +33.7
+   * - ``lane0_data[0]``
+     - setup to ``lane_rclk0``
+     - 130.1
+     - 127.7
+     - 128.5
+     - -1.6
+   * - ``lane0_data[0]``
+     - hold to ``lane_rclk0``
+     - -46.2
+     - -42.1
+     - -40.7
+     - +5.5
+   * - ``s_axi_awvalid``
+     - setup to ``cfg_clk``
+     - 18.5
+     - 18.3
+     - 12.1
+     - -6.4
+   * - ``s_axi_rvalid``
+     - clock to output, max
+     - 432.6
+     - 468.7
+     - 469.5
+     - +36.9
+
+The clock-to-output arcs are written without the SDC's input drivers and without
+on-chip variation, because the chip's own drivers and cell derates apply to them
+as to any cell. The driver on the clock pin adds about 10 ps and the 5% derate
+about 21 ps, and with both put back the view is within 2 ps of the flat timing.
+The setup and hold arcs already hold the block's derates, since a cell derate
+does not reach check arcs (without derates the flat setup of ``desc_valid`` falls
+from 65.5 ps to 36.9 ps). Their setup is up to 9.7 ps larger than the flat
+timing needs, and their hold up to 5.5 ps smaller, so the chip should keep at
+least the block's 8 ps of hold uncertainty on these clocks.
+
+The views hold the functional mode only, and ``test_clk`` has no arc in them.
+The reset inputs and ``scan_in`` carry setup arcs to the clocks of their
+synchronizers and chains, and ``scan_out`` clock-to-output arcs. The SDC bounds
+these ports with a maximum delay and no hold check instead, and the chip should
+do the same. The 101 inputs that reach no cell (``desc_data[95:41]``,
+``nack_data[23:15]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
+``s_axi_wdata[31:2]`` and ``s_axi_wstrb[3:1]``) have no arc.
+
 Pins
 ----
+
+Every pin is one 0.024 um by 0.084 um shape on its edge, on M4 for the west and
+east edges and on M5 for the north and south edges, at least two tracks from its
+neighbour. The order below is the frozen one of the layout settings (the
+``pin_order_*`` lists and ``lane_pin_split``): the patterns in turn, and the
+ports of one pattern in dictionary order, bit 0 first. Positions are the
+abstract's of run r08, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins in order
+     - Count
+     - Span (r08)
    * - west
-     - ``lane0_*`` to ``lane3_*`` and ``lane_rclk0`` to ``lane_rclk3``, lane 0 to the north, each lane's pins in the middle of its region
+     - M4
+     - lane 0: ``lane0_data[0]`` to ``[15]``, ``lane_rclk0``, ``lane0_rst_n``, ``lane0_data[16]`` to ``[31]``, south to north
+     - 34
+     - 134.796 to 137.964
+   * - west
+     - M4
+     - lane 1, the same order
+     - 34
+     - 98.412 to 101.580
+   * - west
+     - M4
+     - lane 2, the same order
+     - 34
+     - 60.396 to 63.564
+   * - west
+     - M4
+     - lane 3, the same order
+     - 34
+     - 21.612 to 24.780
    * - east
-     - ``flit_*``, ``cpl_*``
+     - M4
+     - ``flit_data[0]`` to ``[127]``, ``flit_valid``, ``cpl_data[0]`` to ``[63]``, ``cpl_ready``, ``cpl_valid``
+     - 195
+     - 49.644 to 107.820
    * - south, west third
-     - ``desc_*``, ``nack_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - ``desc_data[0]`` to ``[95]``, ``desc_ready``, ``desc_valid``, ``nack_data[0]`` to ``[23]``, ``nack_ready``, ``nack_valid``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[12]``, ``scan_out[0]`` to ``[12]``
+     - 152
+     - 26.508 to 105.324
    * - south, middle
-     - ``core_clk``, ``core_rst_n``, ``test_clk``
+     - M5
+     - ``test_clk``, ``core_clk``, ``core_rst_n``, west to east
+     - 3
+     - 224.652 to 224.844
    * - north, west third
-     - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
+     - M5
+     - ``cfg_clk``, ``cfg_rst_n``, then the 106 ``s_axi_*`` ports
+     - 108
+     - 26.508 to 105.324
+
+In the abstract of run r08 the lane groups and the clock group follow this
+order, but the east, south and north groups do not. Their pins stay on the edge,
+layer and span given above, in an order that follows the placement (the east
+edge starts with ``flit_data[101]`` at its south end). The read-back check fails
+on this until a layout places them in order. The supply pins are the M9 straps,
+14 of VDD and 15 of VSS, 1.6 um wide at a pitch of 21.6 um per net across the
+whole core.
+
+Routing layers
+--------------
 
 The block routes signals on M2 to M7 (M1 holds only the cells' pins and rails),
-within the M1 to M7 of the specification, and its top grid on M8 and M9 carries
-the supply pins, so chip-level signals should be routed around it.
+within the M1 to M7 of the specification. Above M7 there is only the power grid:
+M8 straps run east to west and M9 straps north to south, 1.6 um wide at 21.6 um
+per net, and the M9 straps are the supply pins. In the GDS of run r08 their
+shapes cover 13.4% of the outline on M8 and 14.4% on M9, so most of both layers
+is empty. The abstract, however, obstructs every layer from M1 to M9 over the
+whole outline, so a chip router sees no free track over the block and routes
+chip-level signals around it. Routing over the block on M8 or M9 would need an
+abstract that obstructs only the straps.
 
 Scan
 ----
@@ -248,9 +416,97 @@ drop on VSS beside them is the block's worst; M7 straps every 10.8 um per net
 keep it under the limit. A chip grid that feeds the block through fewer points
 than every M9 strap should check its own drop on top of the block's.
 
+SRAM macro models
+-----------------
+
+The 19 macros are the kit's abstract SRAM models, and every figure that passes
+through them is an estimate until real macros replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Use
+     - What the kit gives
+     - Figures that rest on it
+   * - ``fakeram_256x64``
+     - 16 context banks, single port
+     - LEF of 16.72 x 42.0 um with M4 pins, one Liberty file for every corner, no layout
+     - bank access and setup in every timing figure, 2.8 mW a bank, the drop beside the banks, 11,236 um² of macro area
+   * - ``fakeregfile_128x64``
+     - 3 bitmap and pointer files, two clocks
+     - LEF of 8.36 x 33.6 um with M4 pins, one Liberty file for every corner, no layout
+     - register-file timing, 5.5 mW a file, the worst drop (VSS 2.94%, run r08), 843 um² of macro area
+
+Because one Liberty file serves all three corners, the SDC gives the macros' own
+delays 10% of derate each way. The GDS keeps both models as empty cells, placed
+19 times, which sign-off takes as black boxes drawn by their LEF pins. The
+chip's DRC and LVS must do the same until real layouts exist.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``, and
+``make check_views`` reads each of them back once with the open tools (OpenROAD,
+OpenSTA and KLayout) through ``scripts/read_views.tcl`` and
+``scripts/read_views.py``. ``HANDOFF_DIR`` names the views, ``VIEWS_OUT`` the
+report folder and ``VIEWS_RUN`` the run for the table's heading. The check does
+not build the views, and it fails on a missing view, on pin sets that differ
+between views, on an outline that differs from the settings, and on a pin group
+out of its frozen order. It was seen to fail on a LEF with ``desc_valid``
+removed (the netlist, all three Liberty views and the GDS labels then each have
+one pin more than the abstract) and on a missing FF view. On the views of run
+r08 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read with
+     - Result (r08)
+   * - ``minium_dbe.lef``
+     - OpenROAD, after the kit's technology, cell and macro LEFs
+     - class BLOCK, 314.064 x 159.570 um as the outline; 594 signal pins, one shape each on its edge; VDD (14 straps) and VSS (15 straps) on M9; obstructions on M1 to M9 over the whole outline; lane and clock groups in the frozen order, east, south and north groups not
+   * - ``minium_dbe.v``
+     - OpenROAD, linked against the kit's cell and macro LEFs
+     - 594 ports equal to the abstract's pins in name and direction; 91,831 cells, 19 macros at their frozen instance names, 134,345 fill and decap cells, 6,666 taps; 101 inputs reach no cell
+   * - ``minium_dbe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - OpenSTA, one corner each, the cell placed in a wrapper
+     - 594 pin bits in 49 ports (17 buses) and the supplies VDD and VSS, equal to the abstract; 977 arcs at every corner (238 setup, 215 hold, 500 clock-to-output, and period, pulse width and clock tree paths for the six functional clocks); every budgeted port that reaches a cell has its arcs; all 250 outputs have a clock-to-output that falls from SS to TT to FF (``desc_ready`` 415.7, 297.8 and 231.3 ps at 5 fF)
+   * - ``minium_dbe.spef``
+     - OpenSTA, on the netlist with the kit's SS libraries
+     - every net with a load annotated; 328 nets that only have their driver (unused carry and macro outputs) have none
+   * - ``minium_dbe_func.sdc``
+     - OpenSTA, on the netlist and SPEF, behind the tree
+     - the 64 command lines of ``constraints/func.sdc``; the flat timing of the table above
+   * - ``minium_dbe_shift.sdc``
+     - OpenROAD, on the netlist with the SS libraries, without parasitics
+     - the 25 command lines of ``constraints/shift.sdc``; ``test_clk`` is the only clock
+   * - ``minium_dbe.gds``
+     - KLayout
+     - one top cell ``minium_dbe`` with a bounding box equal to the outline; drawn layers up to M9 with shapes on every metal; no empty cell but the two macro models; 594 pin labels on the abstract's pins and layers, and VDD and VSS on M9
+
+The SDC copies are compared with ``constraints/`` by their commands only, since
+comments there may change without a new layout. Not read back: the shift mode
+is not timed on the views, the TT and FF views are not compared with flat
+timing, the SPEF is checked for annotation and not for its values, the GDS gets
+no DRC or LVS here (sign-off runs them on the routed design), and the abstract
+has no antenna data to read. The views have no power data, so the power figures
+above come from the sign-off run and not from a view.
+
 Open items
 ----------
 
 * The sign-off command's mutant check cannot simulate two of the modules (a
   fault of its mutant flow); the project's own hand-mutant check stands in.
 * No capture mode is defined for scan.
+* In the abstract of run r08, 195 of the 195 east pins, 151 of the 152 south
+  pins and 108 of the 108 north pins are out of the frozen pin order, and
+  ``make check_views`` fails on it. Edges, layers and spans are as frozen.
+* The abstract obstructs M8 and M9 over the whole outline, though the grid
+  covers only 13.4% and 14.4% of them (run r08). Chip routing over the block
+  needs a new abstract and a DRC check against the straps.
+* The Liberty views' hold arcs are up to 5.5 ps under the flat timing (run r08,
+  ``lane0_data[0]``), and their setup arcs up to 9.7 ps over it (``desc_valid``).
+* The SRAM models have no layout, and every macro timing, power and drop figure
+  is an estimate.
