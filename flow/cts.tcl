@@ -157,6 +157,44 @@ proc tree_nets {root} {
 # 20 to 30 ps after the latest flop.
 set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
 set hung 0
+
+# Ground straps on M5 that reach the rows, clear of every macro and its halo
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set ground_straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "GROUND"} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box dy] < [$box dx]} {
+        continue
+      }
+      set clear 1
+      foreach macro $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {[$box xCenter] > $x0 && [$box xCenter] < $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend ground_straps [list [$box xCenter] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set core_x0 [[$block getCoreArea] xMin]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
 set direct 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
@@ -199,9 +237,29 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  # Macro pins lie on the west edges, so the buffer goes just outside the halo there
-  set buffer_x [expr {[$pin xMin] - [$macro_clock_master getWidth] - round($macro_halo * $dbu)}]
-  $buffer setLocation $buffer_x [$pin yMin]
+  # Macro pins lie on the west edges, so the buffer goes west of the halo
+  # there, onto the nearest ground strap. In run r08 the two buffers of
+  # u_scanner.u_pointer sat at the end of a row whose strap the halo had cut,
+  # drew their current along 10 um of rail, and gave the worst VSS drop
+  # (20.6 mV).
+  set buffer_width [$macro_clock_master getWidth]
+  set buffer_x [expr {[$pin xMin] - $buffer_width - $halo}]
+  set buffer_y [$pin yMin]
+  set strap_x ""
+  foreach strap $ground_straps {
+    lassign $strap x y0 y1
+    set x [expr {$x - $buffer_width / 2}]
+    if {$x > $buffer_x || $buffer_x - $x > 2 * $m5_pitch * $dbu || $y0 > $buffer_y || $y1 < $buffer_y + $row_dbu} {
+      continue
+    }
+    if {$strap_x eq "" || $x > $strap_x} {
+      set strap_x $x
+    }
+  }
+  if {$strap_x ne ""} {
+    set buffer_x [expr {$core_x0 + ($strap_x - $core_x0) / $site_dbu * $site_dbu}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts "Macro clock $macro_name/$pin_name: own buffer beside leaf [$best getName] of $root_name"
   incr hung

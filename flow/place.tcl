@@ -17,6 +17,7 @@ set_timing_derate -early $derate_early
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
+set_global_routing_layer_adjustment $unreserved_layer 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

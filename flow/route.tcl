@@ -19,8 +19,12 @@ set_timing_derate -early $derate_early
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
+set_global_routing_layer_adjustment $unreserved_layer 0
 
 # Global route and repair on its estimates
+# The router writes a congestion report only when there is overflow, so the
+# reports of an earlier run go first.
+file delete $out_dir/reports/5_congestion.rpt $out_dir/reports/5_congestion_incremental.rpt
 global_route -congestion_report_file $out_dir/reports/5_congestion.rpt
 estimate_parasitics -global_routing
 # Slew on the routed estimates, with the nets of test_mode and scan_en too,

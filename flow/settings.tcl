@@ -176,6 +176,14 @@ set max_signal_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
 set global_route_adjustment 0.25
+# M6 gets no reserve. It carries no cell pins, and over the macros, whose
+# obstructions cover M2 and M4, it is the only horizontal layer left. In run
+# r08, 21 of the 22 gcells that overflowed before detailed routing were on
+# M6 over u_scanner.u_local and u_scanner.u_pointer, each at 7 tracks against
+# the 6 that the reserve left. A reserve taken off over the register files
+# alone did not serve, because the router cuts a gcell on the border of two
+# regions twice.
+set unreserved_layer M6
 
 # Library loading for every stage. From the clock tree on, the fast
 # corner is loaded beside the slow one for hold.
