@@ -98,17 +98,41 @@ module dbe_barrier_table
 
   assign release_holding = |release_keep;
 
-  // Drain, lowest released entry not yet sent
+  // Drain of released entries not yet sent, in turn from the entry after the
+  // last one drained. Lowest-first let barriers released later pass a waiting
+  // one without bound, so a waiting entry is now passed by each other entry
+  // at most once.
   logic [BARRIER_DEPTH-1:0] waiting;
+  logic [BARRIER_DEPTH-1:0] waiting_above;
+  logic [BARRIER_DEPTH-1:0] drain_above;
 
   assign waiting = entry_released & ~entry_sent;
+  assign waiting_above = waiting & drain_above;
   assign drain_pending = |waiting;
 
   always_comb begin
     drain_index = '0;
-    for (int e = BARRIER_DEPTH - 1; e >= 0; e--) begin
-      if (waiting[e]) begin
-        drain_index = INDEX_W'(e);
+    if (|waiting_above) begin
+      for (int e = BARRIER_DEPTH - 1; e >= 0; e--) begin
+        if (waiting_above[e]) begin
+          drain_index = INDEX_W'(e);
+        end
+      end
+    end else begin
+      for (int e = BARRIER_DEPTH - 1; e >= 0; e--) begin
+        if (waiting[e]) begin
+          drain_index = INDEX_W'(e);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_above <= '0;
+    end else if (drain_take) begin
+      for (int e = 0; e < BARRIER_DEPTH; e++) begin
+        drain_above[e] <= INDEX_W'(e) > drain_index;
       end
     end
   end
