@@ -296,8 +296,9 @@ until a completion of a plain write acknowledged after it has been taken. While
 B stays at or below 48, no completion is lost, however the stalls are spread.
 When an acknowledgment arrives with the queue full, the oldest acknowledgment in
 the queue is applied at once (its remote bit is written and the durable point
-advances) and the new one joins the queue. The plain completion of the one
-applied is lost, counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
+advances) and the new one joins the queue. Without a completion credit free for
+it (Barrier completion order), the plain completion of the one applied is lost,
+counted in ``LOST_COMPLETIONS`` and recorded in ``LOST_INFO``.
 Barrier completions are never lost; they wait in the barrier table. A released
 barrier takes the next free FIFO slot ahead of queued remote acknowledgments.
 
@@ -316,25 +317,61 @@ waits at most two cycles for each of them. Such a flush is then released within
 43 cycles of its handshake (10 + 2 x 16 + 1).
 
 Every completion holds one of 16 completion credits from the cycle it is picked,
-or drained for a barrier, until it is taken at the port. Once a barrier is
-released, it takes the next free slot ahead of every queued remote
-acknowledgment, and an acknowledgment that lands on a full queue is applied
-without a completion (stall rule), so nothing picked after the release can
-leave before it. Barriers released earlier take their free slots first, and
-those released later take theirs after it. The completions that leave between a
-barrier's release and its own completion are the ones holding a credit at the
-release and the earlier barriers still waiting. This gives the bound on
-starvation:
+or drained for a barrier, until it is taken at the port. Released barriers wait
+in the barrier table and are drained into the completion pipe, one a cycle, in
+turn by table entry from the entry after the one last drained. The order is
+therefore not by age, but no entry can pass a waiting barrier twice. A barrier
+is drained in a cycle in which a credit is free and no plain completion enters
+the pipe.
 
-* With no other released barrier waiting, at most 16 other completions leave
-  between the release and the barrier's own completion. Each earlier barrier
-  still waiting adds one.
-* The barrier is taken at the latest on the 17th rising edge of ``core_clk``
-  with ``cpl_ready`` high after its release, so within 16 cycles while
-  ``cpl_ready`` stays high, and one edge later for each earlier barrier
-  waiting. It enters the completion pipe within two cycles of the first credit
-  returned and reaches the port six cycles later, while the completions ahead of
-  it leave.
+While a released barrier waits, the scanner stops picking the queue head. An
+acknowledgment that lands on the full queue still makes the head be applied at
+once (stall rule). If a credit is free for it beyond one left for the barrier,
+the applied acknowledgment keeps its completion, which is needed for the stall
+rule to lose nothing while B stays at or below 48. That completion enters the
+pipe two cycles later and goes ahead of a drain in the same cycle. A released
+barrier is ahead only of the acknowledgments still in the queue.
+
+The completions that leave between a barrier's release and its own completion
+are of three kinds:
+
+* those holding a credit at the release, at most 16,
+* other released barriers, each table entry at most once, so at most 63,
+* plain completions of acknowledgments applied at once on a full queue while
+  the barrier waits, at most one for each acknowledgment flit received in that
+  time.
+
+Only the last kind depends on the traffic. With no other barrier waiting and no
+acknowledgment landing on a full queue, at most 16 other completions leave
+first.
+
+In cycles, the barrier enters the completion pipe in the first cycle in which
+it is next in turn, after at most 63 other drains, with a credit free and no
+plain completion entering the pipe. It can be taken 5 cycles later at the
+earliest, behind the completions that entered before it. In a cycle with a free
+credit, either a barrier is drained or a plain completion enters. Each of those
+completions comes from an acknowledgment applied two cycles earlier, and the
+link carries at most one acknowledgment per flit, a flit per lane word of 1.28
+ns, which is at most 0.78 per core cycle. Over a wait of W cycles at most
+0.78 W + 2 of them enter (two flits for the phase of the lanes). While
+``cpl_ready`` stays high, a credit is free in every cycle after the first take,
+so the 64 drains are done and the barrier enters the pipe within about 300
+cycles (66 / 0.22). Otherwise the count in cycles depends on ``cpl_ready``,
+because credits return only as completions are taken, and while it stays low
+the barrier waits without bound.
+
+If no other barrier waits, a flush released while ``cpl_ready`` is low and all
+16 credits are held by completions in the FIFO gets the first credit returned,
+since an applied acknowledgment would need two. It leaves after at most 16
+other completions and on the 17th edge of ``core_clk`` with ``cpl_ready`` high
+at the latest.
+
+As an example, in the workload run at seed 7, where ``cpl_ready`` stays high, a
+flush on connection 119 released in cycle 6369 was taken in cycle 6607. It was
+passed by 7 completions holding a credit, 51 barriers and 179 completions of
+acknowledgments applied on the full queue, which is 0.75 per cycle of its wait.
+Over the runs of the verification document at seeds 1 to 8 the largest counts
+were 16, 58 and 179.
 
 Registers
 ---------

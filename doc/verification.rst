@@ -174,7 +174,9 @@ cycles after its handshake, one more than the release takes at the latest
 while no credit is returned. Every completion taken after the handshake has
 then passed the released flush, and ``cpl_ready`` returns to the case's
 pattern (high half the time at random) while the stream's acknowledgments wait
-in the queue. With the scanner changed to serve queued acknowledgments first
+in the queue. No other barrier waits in the case and the flush gets the first
+credit returned, so by the interface document only the completions holding a
+credit at its release may pass it. With the scanner changed to serve queued acknowledgments first
 and drain a released barrier only when none waits, the flush left after 43 and
 27 other completions at seeds 1 and 2, and the case failed. With the count
 check taken out, the same run failed on the edge check (taken on edge 44).
@@ -243,7 +245,9 @@ Stated bounds
 -------------
 
 The starvation bound of a released barrier is in the interface document
-(Barrier completion order) and is checked in ``protocol_barrier_starvation``.
+(Barrier completion order). At the ports it is checked only in
+``protocol_barrier_starvation``, where no other barrier waits; in random traffic
+it was measured inside the design (Barrier starvation inside the design).
 The bounds below are the bench's own, since the interface document gives none.
 A flush on an idle connection must complete within 32 cycles of being taken. A
 flush taken while the scan of its connection is in flight must complete within
@@ -353,6 +357,108 @@ The sign-off command's coverage check on this bench measured 99.25% of lines
 (931 of 938) and 98.17% of branches (376 of 383), as before the changes, against
 90% required. Gate simulation and the mutants were not run on this bench.
 
+Barrier starvation inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe outside the bench followed every released barrier in every run at seeds
+1 to 8 in Verilator, on the RTL with the barrier table drained in turn. For each
+barrier it counted the completions taken at the port between its release and its
+own take, split by the three kinds of the interface document (Barrier completion
+order), and the cycles from release to take. The table gives the largest count
+of each over the eight seeds, with the seed in parentheses where one stands out.
+The total and the cycles belong to the barrier with the largest total or wait,
+so they need not be the sums of the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Barriers
+     - Holding a credit
+     - Other barriers
+     - Applied on a full queue
+     - Total
+     - Cycles
+     - Cycles with ``cpl_ready`` high
+   * - ``test=workload``
+     - 33,492
+     - 7
+     - 58
+     - 179 (7)
+     - 237 (7)
+     - 238 (7)
+     - 238
+   * - ``test=ordering``
+     - 448
+     - 13
+     - 11
+     - 0
+     - 14
+     - 42 (8)
+     - 17
+   * - ``test=stall``
+     - 5,539
+     - 16
+     - 6
+     - 0
+     - 19 (7)
+     - 386 (7)
+     - 20
+   * - ``test=core_reset``
+     - 7,627
+     - 16
+     - 25
+     - 83 (7)
+     - 115 (7)
+     - 122 (7)
+     - 116
+   * - ``test=lane_reset``
+     - 2,186
+     - 10
+     - 5
+     - 10 (8)
+     - 20 (8)
+     - 21 (8)
+     - 21
+   * - ``test=resets``
+     - 5,462
+     - 16
+     - 15
+     - 37 (2)
+     - 60 (2)
+     - 63 (2)
+     - 61
+   * - ``test=skew``
+     - 20,939
+     - 16
+     - 34
+     - 93 (2)
+     - 130 (2)
+     - 135 (2)
+     - 131
+   * - ``test=cases``
+     - 256
+     - 16
+     - 0
+     - 0
+     - 16
+     - 1,054 (6)
+     - 17
+
+No completion of any other kind passed a barrier, so the split is complete.
+Holding a credit stayed within 16 and other barriers within 63. The applied
+acknowledgments are the part that depends on the traffic. In the workload run
+``cpl_ready`` stays high and acknowledgments arrive on nearly every flit, and
+the worst barrier (seed 7) was passed by 179 of them in a wait of 238 cycles,
+0.75 per cycle, against at most 0.78 from the flit rate. The long waits of the
+stall and cases runs are times with ``cpl_ready`` low. While a barrier could be
+drained, a plain completion entered the pipe in at most 4 cycles in a row.
+
+With the barrier table as it was before, draining the lowest waiting entry
+first, the same probe gave 1,110 other barriers and 2,736 applied
+acknowledgments ahead of one flush in the workload run at seed 1 (connection 54,
+released in cycle 8360, taken in cycle 12214).
+
 Not covered
 -----------
 
@@ -378,16 +484,9 @@ Not covered
   data flits, which the checker then allows to be missing.
 - The lane clock phase at which a stray word at a lane reset gets through to
   the CRC check is not controlled. The resets run counts how often it happened.
-- The starvation bound in random traffic. A barrier's release is not seen at
-  the ports, so the bound is checked only in ``protocol_barrier_starvation``.
-  It was measured inside the design, with a probe outside the bench, at seeds
-  1, 4 and 8 of every run, and it does not hold. Released barriers drain
-  lowest table entry first, so barriers released later leave first, up to 15
-  of them in the skew run at seed 4 with the backlog within 48. Once the
-  backlog passes 48 the remote-acknowledgment queue stays full, and each
-  acknowledgment landing on it is picked with a completion while a credit is
-  left for the barrier, so plain completions picked after the release leave
-  first. In the workload run at seed 1 a flush on connection 54 was released
-  in cycle 8360 and taken in cycle 12214, with ``cpl_ready`` high, after 2,742
-  plain completions (2,736 picked after its release) and 1,111 barrier
-  completions (1,096 released after it). This is open.
+- The starvation bound in random traffic. A barrier's release, the picks of
+  the scanner and the drains of the barrier table are not seen at the ports, so
+  the bench cannot tell which completions passed a barrier, nor whether an
+  acknowledgment was applied on a full queue. It checks the bound only in
+  ``protocol_barrier_starvation``, and the measurement inside the design above
+  was made with a probe outside the bench.
