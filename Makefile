@@ -76,8 +76,8 @@ check_views:
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hand-mutants
 
-# Stand-in for the sign-off mutants in dbe_lane_rx and dbe_retire_scanner,
-# which the command's mutant flow cannot simulate (see signoff/pending)
+# Own mutants of dbe_lane_rx and dbe_retire_scanner, beside the sign-off
+# mutant check, with the two dropped resets R007 and R057 that it follows
 .PHONY: hand-mutants
 hand-mutants:
 	$(call run_check,hand_mutants,$(CHECKS_DIR)/hand_mutants.log,\

@@ -49,7 +49,7 @@ not hide the others. Logs and reports go to ``build/checks``.
      - RTL under the testbench's ``workload`` and ``skew`` runs
      - 7 and 10 core cycles
    * - ``hand-mutants``
-     - mutants of ``dbe_lane_rx`` and ``dbe_retire_scanner``, which the sign-off command's mutant flow cannot simulate, judged by every testbench run
+     - mutants of ``dbe_lane_rx`` and ``dbe_retire_scanner``, judged by every testbench run; kept beside the sign-off mutant check, which now runs these modules too
      - RTL, ``tests/mutants/hand_mutants.txt``
      - 14 of 20 caught
 
@@ -211,9 +211,11 @@ what Yosys writes. For ``dbe_lane_rx`` and ``dbe_retire_scanner`` that goes
 wrong with no mutant on: Yosys writes their stores at a variable offset
 (``eb_storage[wr_bin_q*32 +: 32]``, ``durable_points[s5_conn*8 +: 8]``) as
 part-selects at a negative index, which Verilator places wrongly, so the link
-never locks and every run fails before a mutant is drawn. That check stays
-open in ``signoff/pending`` as a tool fault, and this one stands in for the two
-modules only.
+never locks and every run fails before a mutant is drawn. This check stood in
+for the two modules while that was open. Since the two stores were recoded at
+constant offsets (proved equal to the frozen RTL), the sign-off mutant check
+runs every module and passes (27 of 30, 20 of 20 in control logic, run r09), so
+this check is kept beside it and no longer stands in.
 
 ``scripts/hand_mutants.py`` reads ``tests/mutants/hand_mutants.txt``: 20
 mutants, 8 in ``dbe_lane_rx`` and 12 in ``dbe_retire_scanner``, each one change

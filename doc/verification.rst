@@ -472,14 +472,24 @@ Not covered
   of ``test=lane_reset`` they are checked to stay at 0, and after those faults
   only to be nonzero, since the words lost depend on the lane phases.
 - Counter saturation at all ones.
-- The sign-off command's mutants for ``dbe_lane_rx`` and
-  ``dbe_retire_scanner``. Its mutation flow writes their stores at a variable
-  offset as part-selects at a negative index, which Verilator places wrongly,
-  so with no mutant on the link never locks and the whole check fails. That is
-  open in ``signoff/pending`` as a tool fault; the project's own hand-mutant
-  check (``doc/own_checks.rst``) stands in for those two modules. In a
-  measurement run with both modules simulated as written, the draw over the
-  other modules caught 26 of 30 and 20 of 20 in control logic.
+- Three of the sign-off command's 30 drawn mutants survive (run r09, 27 of 30
+  against a bar of 26, 20 of 20 in control logic). Mutant 12 (``crc_error``
+  loses its reset) differs only in the first reset cycle, which a core reset of
+  the specified 32 cycles or more never shows. Mutant 16 (lane 0's read-pointer
+  Gray bit 0 stuck at 0) changes the full test only at an occupancy of 7 or 8,
+  which the lane clocks of the specification never reach; the runs saw 3 to 4.
+  Mutant 23 (bank 7's merge pointer held at 0) changes only which queued write
+  merges next, so only ``desc_ready`` timing can move, and a test at the edge
+  of the bank-rate bound was not written. These are arguments, not proofs.
+- Hand mutants R007 (reset of ``barrier_held`` dropped) and R057 (reset of
+  ``s4_valid`` dropped) still survive. R007 changes outputs by reasoning: a
+  stale ``barrier_held`` bit gives its connection one scan of priority after a
+  core reset, so a waiting flush completes a cycle later, which no check of the
+  bench judges; no case was written. For R057 the proof script
+  ``tests/mutants/prove_R057.sh`` (k-induction over the whole top with the
+  macros cut, a scanner copy without the reset against the original) passed
+  its base case at depth 6 but its induction step failed (UNKNOWN, 742 s), so
+  R057 is not proved; a mutant that changes an output (R095) also fails it.
 - Acknowledgment flits are never sent across a reset; a lane reset loses only
   data flits, which the checker then allows to be missing.
 - The lane clock phase at which a stray word at a lane reset gets through to
