@@ -37,6 +37,9 @@ repair_shift_hold
 # The functional SDC sees no hold check on the chains, so a setup pass that
 # may take buffers out removed shift-mode hold buffers in run r04
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# The setup passes rebuffer after the slew repair, and in run r09 left an
+# INVx1 driving ten inverters 16% over the slow-corner slew limit
+repair_design -case_ports -slew_margin $route_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
