@@ -84,10 +84,16 @@ def minutes(log):
 
 
 def overflow(layout):
+    # The router writes the report only when it finds overflow, and the
+    # route stage deletes old ones first. With no report, both global
+    # routes must be seen to have finished in the log.
     report = layout / "reports" / "5_congestion_incremental.rpt"
-    if not report.is_file():
-        fail(f"no congestion report {report}")
-    return report.read_text().count("violation type:")
+    if report.is_file():
+        return report.read_text().count("violation type:")
+    log = layout / "5_route.log"
+    if len(re.findall(r"LPN-0001\] global_route: wall", log.read_text())) < 2:
+        fail(f"no congestion report {report}, and {log} shows no finished global routes")
+    return 0
 
 
 def drc(layout):
