@@ -38,8 +38,12 @@ repair_shift_hold
 # may take buffers out removed shift-mode hold buffers in run r04
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # The setup passes rebuffer after the slew repair, and in run r09 left an
-# INVx1 driving ten inverters 16% over the slow-corner slew limit
-repair_design -case_ports -slew_margin $route_slew_margin
+# INVx1 in the scan_en tree driving ten inverters 16% over the slow-corner
+# slew limit. Under case analysis the tree shows no transition here (23 ps
+# against sign-off's 377), so the constant is lifted for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
