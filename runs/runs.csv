@@ -29,3 +29,8 @@ r08,place,synthesis 03:43 (74869 cells),32.9,0.0,31.5,,,81022,13408.6,48087.8,53
 r08,cts,synthesis 03:43 (74869 cells),28.8,0.0,5.8,,,88842,14162.7,48087.8,55.0,1.5
 r08,route,synthesis 03:43 (74869 cells),10.4,0.0,7.9,22,0,91831,14390.4,48087.8,55.4,1.1
 r08,final,synthesis 03:43 (74869 cells),10.4,0.0,7.9,22,0,91831,14390.4,48087.8,55.4,0.1
+r11,floorplan,005b3a2 synthesis (75385 cells),-1409.5,-251374.5,9.2,,,75366,12982.3,48087.8,52.5,0.0
+r11,place,005b3a2 synthesis (75385 cells),49.8,0.0,32.5,,,81705,13470.8,48087.8,53.5,0.5
+r11,cts,005b3a2 synthesis (75385 cells),40.3,0.0,5.4,,,90229,14318.8,48087.8,55.3,0.9
+r11,route,005b3a2 synthesis (75385 cells),31.2,0.0,4.1,0,0,93560,14585.1,48087.8,55.9,1.1
+r11,final,005b3a2 synthesis (75385 cells),31.2,0.0,4.1,0,0,93560,14585.1,48087.8,55.9,0.1

@@ -11,22 +11,23 @@ register files.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The whole sign-off runs of the routed design at
-commit `ed0d72b` (r08, and its repeat with `--record`, which wrote
-`runs/signoff.csv`) passed every check but one: `mutants`, where the sign-off
-command's mutant flow cannot simulate two of the modules. That is a fault of the
-tool's flow, listed in `signoff/pending` with a reason starting `tool:`; the
-project's own `hand-mutants` check stands in for those two modules
-(`doc/own_checks.rst`). The RTL is frozen (below). `runs/r05_freeze.rst` has the
-runs and their report lines.
+**Status: not signed off.** The last whole sign-off run, r08 at commit `ed0d72b`,
+was SIGNOFF OPEN on the mutant check alone. Since then the two stores that the
+command's mutant flow could not simulate were recoded (proved equal to the frozen
+RTL), four bench cases were added, and the mutant check passes (27 of 30, run
+`so_mut2`), so `signoff/pending` is empty. A bench probe found barrier starvation,
+fixed in the barrier table's drain order, and the layout lost its overflow and its
+thin IR margin (runs r09 and r10). Those runs were judged only by sign-off runs
+limited with `--only`; the clean rebuild and its whole sign-off have not been run,
+so no verdict stands for the current commit. `runs/r09_closure.rst` has the runs.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +31.4 ps SS, +186.4 ps TT, +255.9 ps FF (sign-off, extracted) | r08, `ed0d72b` |
-| Hold, func mode, SS / TT / FF | WNS >= 0 | +13.3 / +11.3 / +8.1 ps (sign-off) | r08, `ed0d72b` |
-| Setup and hold, shift mode | WNS >= 0 | setup +522 ps, hold +13.3 / +11.3 / +8.1 ps at SS / TT / FF (sign-off) | r08, `ed0d72b` |
+| Setup, every clock, func mode, SS 0.63 V 100 C, 5% OCV | WNS >= 0 | +44.0 ps SS, +186.8 ps TT, +255.1 ps FF (sign-off `--only electrical,slack`, extracted) | r11, `df826eb` |
+| Hold, func mode, SS / TT / FF | WNS >= 0 | +22.0 / +14.0 / +4.3 ps (sign-off `--only electrical,slack`) | r11, `df826eb` |
+| Setup and hold, shift mode | WNS >= 0 | setup +554.1 ps, hold +22.0 / +14.0 / +4.3 ps at SS / TT / FF (sign-off `--only electrical,slack`) | r11, `df826eb` |
 | core_clk insertion delay | <= 350 ps | 267.2 to 323.8 ps at SS, banks and register files included (own check, extracted) | r08, `840ca5b` |
 | core_clk skew | <= 80 ps | 56.6 ps at SS, 34.4 at TT, 25.4 at FF (own check) | r08, `840ca5b` |
 | Lane clock skew | <= 80 ps | 11.5 to 14.9 ps at SS (own check) | r08, `840ca5b` |
@@ -34,15 +35,19 @@ runs and their report lines.
 | Flit latency, EB read to east port | constant, <= 7 cycles | 6 cycles, every flit | latency probe on the RTL, `840ca5b` |
 | Remote ack to completion, uncontended | <= 10 cycles | 9 to 10 cycles | latency probe on the RTL, `840ca5b` |
 | SLVT share of cells | <= 25% | 2.0% | own check on r08 |
-| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | sign-off bench, r08 |
+| desc_per_kcycle, nack_per_kcycle | >= 1000 | 1000, 1000 | sign-off bench, r08; unchanged in run `so_bench_rr2` (`005b3a2`) |
 | rack_per_kflit, cpl_per_kflit | >= 1000 | 1000, 1284 | sign-off bench, r08 |
-| Static IR drop per rail | <= 3% | VSS 2.94%, VDD 2.37% (sign-off, activity of the workload on the final netlist) | r08, `ed0d72b` |
-| Coverage of the RTL by the bench | 90% of lines and branches | 99.25% of lines, 98.17% of branches, no exclusion | sign-off, r08 |
-| Cells | about 50,000 (ceiling 100,000) | 74,869 synthesized at DESKEW_DEPTH 8; 91,831 logic cells routed | synthesis of r05 to r08 |
+| Static IR drop per rail | <= 3% | 2.32% worst rail (sign-off `--only ir`, activity of the workload); not run on r11 | r09, `005b3a2` |
+| Coverage of the RTL by the bench | 90% of lines and branches | 99.26% of lines, 98.46% of branches, no exclusion | sign-off `--only mutants,coverage`, run `so_mut2`, `005b3a2` |
+| Cells | about 75,000, corrected from the first estimate of 50,000 (ceiling 100,000) | 75,385 synthesized at DESKEW_DEPTH 8; 93,560 cells routed | synthesis and flow of r11 |
 
-The macro figures rest on the kit's abstract SRAM models, so power, IR drop and
-macro timing are estimates. The cell count is 50% over the planned 50,000: three
-quarters of it is in the context banks' write queues and the scanner.
+Rows naming r08 come from its whole sign-off run; r09 and r11 were judged only by
+sign-off runs limited with `--only`. Mutants: 27 of 30 caught (bar 26), 20 of 20 in
+control logic (run `so_mut2`, commit `005b3a2` with the survivor cases). The macro
+figures rest on the kit's abstract SRAM models, so power, IR drop and macro timing
+are estimates. The measured size, about 75,000 cells, replaces the first estimate
+of 50,000 as the plan: three quarters of it is in the context banks' write queues
+and the scanner.
 
 ## RTL freeze
 
@@ -69,8 +74,9 @@ It runs the sign-off command's lock, design, bench and coverage groups, synthesi
 the floorplan and placement, equivalence of the placed netlist with the RTL, the
 early sign-off run on the placed design and the floorplan check. `make signoff`
 rebuilds everything through routing and GDS and runs the whole sign-off and the
-project's own checks (`doc/own_checks.rst`), among them `hand-mutants`, which stands
-in for the sign-off mutant check in the two modules that its flow cannot simulate.
+project's own checks (`doc/own_checks.rst`). `make check_views` reads the hand-off
+views of `make handoff` back with the open tools, and `make eqcheck-freeze` holds
+the RTL to the RTL of the freeze commit.
 `make model` runs the Murphi protocol models (outside CI; needs `rumur`).
 
 The project needs the installed `signoff` command (the project's sign-off), the
