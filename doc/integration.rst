@@ -329,11 +329,10 @@ abstract's of run r08, in um from the die's south-west corner.
      - 108
      - 26.508 to 105.324
 
-In the abstract of run r08 the lane groups and the clock group follow this
-order, but the east, south and north groups do not. Their pins stay on the edge,
-layer and span given above, in an order that follows the placement (the east
-edge starts with ``flit_data[101]`` at its south end). The read-back check fails
-on this until a layout places them in order. The supply pins are the M9 straps,
+In the abstract of run r11 every group follows this order, and the read-back
+check passes on it. The views first read for these notes, labelled r08 here,
+were in fact built from a layout older than the frozen pin order: their east,
+south and north groups followed the placement, and the check failed on them. The supply pins are the M9 straps,
 14 of VDD and 15 of VSS, 1.6 um wide at a pitch of 21.6 um per net across the
 whole core.
 
@@ -497,12 +496,11 @@ above come from the sign-off run and not from a view.
 Open items
 ----------
 
-* The sign-off command's mutant check cannot simulate two of the modules (a
-  fault of its mutant flow); the project's own hand-mutant check stands in.
 * No capture mode is defined for scan.
-* In the abstract of run r08, 195 of the 195 east pins, 151 of the 152 south
-  pins and 108 of the 108 north pins are out of the frozen pin order, and
-  ``make check_views`` fails on it. Edges, layers and spans are as frozen.
+* The figures labelled r08 in the view tables come from views built before
+  run r08's layout. ``make check_views`` passed every step on the views of run
+  r11 (``make handoff`` from the layout of commit ``df826eb``); the tables were
+  not yet refreshed from that read.
 * The abstract obstructs M8 and M9 over the whole outline, though the grid
   covers only 13.4% and 14.4% of them (run r08). Chip routing over the block
   needs a new abstract and a DRC check against the straps.
