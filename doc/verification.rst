@@ -163,6 +163,16 @@ starts, so a case does not depend on the cases before it.
      - a flush or FUA write taken at each offset after the last write's acknowledgment flit completes exactly once
    * - ``window_full``
      - a 65th write taken behind a full window stays out of it: its remote acknowledgment sent 40 cycles later is rejected, and it completes once the window moves
+   * - ``survivor_early_rack``
+     - a remote acknowledgment for a number not yet taken is outside the window and is rejected
+   * - ``survivor_repeat_rack``
+     - a repeated remote acknowledgment inside the window completes nothing a second time
+   * - ``survivor_request_flood``
+     - a connection requested in the middle of repeated NAND acknowledgments on two others is still scanned, so the writes queued behind its full window are taken
+   * - ``survivor_wrapped_window``
+     - the durable point stops at the one write without an acknowledgment when the window wraps past slot 0
+   * - ``survivor_reset_scan_priority``
+     - after a core reset, two flushes are served ahead of 24 connections that held a waiting flush before the reset and are now requested only by NAND acknowledgments (``before``)
 
 The protocol descriptions beside them (``protocol_*.txt``) also ask that the
 durable point never moves backwards, which cannot be seen at the ports.
@@ -180,6 +190,30 @@ credit at its release may pass it. With the scanner changed to serve queued ackn
 and drain a released barrier only when none waits, the flush left after 43 and
 27 other completions at seeds 1 and 2, and the case failed. With the count
 check taken out, the same run failed on the edge check (taken on edge 44).
+
+Scan priority after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the scanner rule of the specification (retire pipeline), requested
+connections that hold a barrier entry are scanned first, and the barrier table
+is empty after a core reset. ``survivor_reset_scan_priority`` leaves flushes
+waiting on 24 connections, resets the core, and then requests all 24 with NAND
+acknowledgments while queued remote acknowledgments on connection 120 keep the
+scanner busy. Flushes taken meanwhile on connections 0 and 12 must be released
+as the queue empties and leave ahead of write 0 of connection 1, whose
+acknowledgment flit arrives about nine cycles later. The ``before`` command
+checks that order, and fails on a connection that has no descriptor in the
+case. With the reset of ``barrier_held`` dropped (hand mutant R007) the case
+failed at seeds 1 to 8 in both simulators (connection 1 completed in cycle
+2006, ahead of connection 0 in cycle 2014, at seed 1), and the unchanged RTL
+passed at the same seeds.
+
+The case rests on cycle timing. Its two waits were chosen from a sweep in
+which the first could lie between 14 and 22 cycles and the second between 3
+and 15 with every seed passing on the RTL and failing on the mutant. A later
+change of the pipeline's timing can move the case out of that window: the RTL
+failing would show it, but the mutant surviving again would be seen only by
+the hand-mutant check.
 
 Stray word at a lane reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,11 +515,9 @@ Not covered
   Mutant 23 (bank 7's merge pointer held at 0) changes only which queued write
   merges next, so only ``desc_ready`` timing can move, and a test at the edge
   of the bank-rate bound was not written. These are arguments, not proofs.
-- Hand mutants R007 (reset of ``barrier_held`` dropped) and R057 (reset of
-  ``s4_valid`` dropped) still survive. R007 changes outputs by reasoning: a
-  stale ``barrier_held`` bit gives its connection one scan of priority after a
-  core reset, so a waiting flush completes a cycle later, which no check of the
-  bench judges; no case was written. For R057 the proof script
+- Hand mutant R057 (reset of ``s4_valid`` dropped) still survives. R007 (reset
+  of ``barrier_held`` dropped) is now caught by ``survivor_reset_scan_priority``
+  (Scan priority after a core reset). For R057 the proof script
   ``tests/mutants/prove_R057.sh`` (k-induction over the whole top with the
   macros cut, a scanner copy without the reset against the original) passed
   its base case at depth 6 but its induction step failed (UNKNOWN, 742 s), so

@@ -967,12 +967,15 @@
   //                                 completions from its release, and by the (COUNT + 1)th
   //                                 edge with cpl_ready high
   //   ready 0|1|2                   cpl_ready low, high, or high half the time
+  //   before CONN CONN              the last descriptor taken on the first connection
+  //                                 completes before the last one on the second
   //   wait CYCLES
   //   reset                         core reset, sweep, lock and enable
   //   drain
   // N counts from the connection's next sequence number when the case starts
   // or after its last reset.
   logic [7:0] case_base [CONNECTIONS];
+  logic [31:0] case_last [int];
 
   // Release of a flush on an idle connection while cpl_ready is low (interface)
   localparam int RELEASE_WITHIN = 43;
@@ -1009,6 +1012,7 @@
     end
     $display("case %s", name);
     case_reset();
+    case_last.delete();
     auto_acks = 0;
     desc_paused = 0;
     cpl_mode = READY_HIGH;
@@ -1027,12 +1031,14 @@
         "desc": begin
           context_word = queue_descriptor(first, kind == "fua" ? KIND_FUA : kind == "flush" ? KIND_FLUSH : KIND_WRITE);
           wait_accepted(context_word, seq);
+          case_last[first] = context_word;
         end
         "writes": begin
           void'($sscanf(line, "%s %d %d", command, first, second));
           for (int i = 0; i < second; i++) begin
             context_word = queue_descriptor(first, KIND_WRITE);
             wait_accepted(context_word, seq);
+            case_last[first] = context_word;
             push_nack(first, seq, 4, 0);
           end
           while (nand_queue.size() > 0 || nack_valid) @(posedge core_clk);
@@ -1096,6 +1102,19 @@
           third = completion_cycle.exists(context_word) ? int'(completion_ready_edge[context_word] - edges_before) : 0;
           if (completions_taken - second - 1 > int'(kind.atoi())) fail($sformatf("%s: flush left after %0d other completions", name, completions_taken - second - 1));
           else if (third > int'(kind.atoi()) + 1) fail($sformatf("%s: flush taken on edge %0d with cpl_ready high", name, third));
+        end
+        "before": begin
+          void'($sscanf(line, "%s %d %d", command, first, second));
+          if (!case_last.exists(first) || !case_last.exists(second)) begin
+            fail($sformatf("%s: before %0d %0d names a connection without a descriptor", name, first, second));
+          end else begin
+            wait_completion(case_last[first], 3000);
+            wait_completion(case_last[second], 3000);
+            if (completion_cycle.exists(case_last[first]) && completion_cycle.exists(case_last[second])
+                && completion_cycle[case_last[first]] > completion_cycle[case_last[second]])
+              fail($sformatf("%s: connection %0d completed in cycle %0d, ahead of connection %0d in cycle %0d",
+                             name, second, completion_cycle[case_last[second]], first, completion_cycle[case_last[first]]));
+          end
         end
         "ready": cpl_mode = (first == 0) ? READY_LOW : (first == 1) ? READY_HIGH : READY_RANDOM;
         "wait": wait_cycles(first);
