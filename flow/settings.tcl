@@ -150,7 +150,10 @@ set sync_first_stage {\.meta($|[^A-Za-z0-9_])}
 set place_density 0.62
 set place_seed 7
 set setup_margin 0
-set hold_margin 0
+# Hold is repaired to 10 ps, so that the block keeps margin for a chip's flat
+# timing, which read hold inside a block 4 to 6 ps worse than the block alone.
+# At 0 the fast corner kept 4.3 ps in run r11.
+set hold_margin 10
 # Percent of each slew limit kept in hand by the electrical repair on the
 # global routes, for the detailed routes that follow
 set route_slew_margin 5
