@@ -522,6 +522,13 @@ Not covered
   macros cut, a scanner copy without the reset against the original) passed
   its base case at depth 6 but its induction step failed (UNKNOWN, 742 s), so
   R057 is not proved; a mutant that changes an output (R095) also fails it.
+  Tying the barrier table's drain pointer (``drain_above``) to its copy, which
+  the miter had missed since the drain-order fix, left the induction at depth 4
+  still UNKNOWN (367 s): its counterexample starts from stage registers that
+  differ between the two copies in ways no reset can leave, so the step needs
+  an invariant relating the left-out stage-4 to stage-6 registers, which was
+  not written. The property-directed engine (``abc pdr``) on the same miter
+  reached no result in 40 minutes.
 - Acknowledgment flits are never sent across a reset; a lane reset loses only
   data flits, which the checker then allows to be missing.
 - The lane clock phase at which a stray word at a lane reset gets through to

@@ -218,6 +218,7 @@ module prove_R057
     assert (copy.u_table.entry_released == dut.u_scanner.u_table.entry_released);
     assert (copy.u_table.entry_sent == dut.u_scanner.u_table.entry_sent);
     assert (copy.u_table.entry_fua == dut.u_scanner.u_table.entry_fua);
+    assert (copy.u_table.drain_above == dut.u_scanner.u_table.drain_above);
     assert (copy.u_table.used == dut.u_scanner.u_table.used);
     assert (copy.u_table.ready == dut.u_scanner.u_table.ready);
     for (int e = 0; e < BARRIER_DEPTH; e++) begin
