@@ -366,7 +366,11 @@ all against the budget of 40 s, on a machine shared with other builds.
      - pass
      - 3.2 s
 
-No run failed, so no cause is listed. Before the starvation case counted from
+No run failed, so no cause is listed. With ``survivor_reset_scan_priority``
+added, ``test=cases`` was run again at seeds 1 to 8 in both simulators and
+passed; the other runs were not repeated, since the new ``before`` command
+runs only in cases.
+Before the starvation case counted from
 the release, ``test=cases`` failed at seeds 2, 4 and 8 (the flush left after 17,
 17 and 19 other completions counted from 9 cycles after its handshake). Those
 counts included completions taken before the flush was released, 12 to 18
