@@ -164,17 +164,19 @@ Port timing in the Liberty view
 
 The Liberty views state every arc against the clock edge at the block's clock
 pin, and carry the block's own clock tree as min and max clock tree paths
-(``core_clk`` 264 ps to 382 ps at SS in run r08). The chip must time them with
-propagated clocks. With an ideal clock, OpenSTA takes that tree out of every arc,
-and the clock-to-output of ``desc_ready`` then reads 34 ps instead of 416 ps.
+(``core_clk`` 270 ps to 391 ps at SS in run r13, over the range of its tables).
+The chip must time them with propagated clocks. With an ideal clock, OpenSTA
+takes that tree out of every arc, and the clock-to-output of ``desc_ready`` then
+read 34 ps instead of 416 ps (run r08).
 
-The table compares the slow view of run r08 with flat timing of the same ports
+The table compares the slow view of run r13 with flat timing of the same ports
 in the routed design (netlist, SPEF and the functional SDC on the kit's SS
 libraries). Setup is how long before the capturing edge at the pin an input must
 be at the port, hold how long after the edge it must stay, and clock-to-output
 when an output arrives at its port with the 5 fF load. The second column is the
-view behind the SDC's input drivers and 5% cell derates, as a chip would time it.
-Figures are in ps, and neither side counts clock uncertainty.
+view behind the SDC's input drivers and 5% cell derates, as a chip would time it,
+and the fourth is the flat timing without derates. Figures are in ps, and
+neither side counts clock uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -184,83 +186,96 @@ Figures are in ps, and neither side counts clock uncertainty.
      - View
      - View, drivers and derates
      - Flat
+     - Flat, no derates
      - Flat minus view
    * - ``desc_valid``
      - setup to ``core_clk``
-     - 75.2
-     - 76.1
-     - 65.5
-     - -9.7
+     - 76.9
+     - 78.1
+     - 78.5
+     - 49.1
+     - +1.6
    * - ``desc_valid``
      - hold to ``core_clk``
-     - 207.2
-     - 209.5
-     - 212.1
-     - +4.9
+     - 177.7
+     - 180.2
+     - 175.7
+     - 152.4
+     - -2.0
    * - ``nack_valid``
      - setup to ``core_clk``
-     - -96.6
-     - -93.7
-     - -97.4
-     - -0.8
+     - -66.3
+     - -64.3
+     - -63.7
+     - -86.7
+     - +2.6
    * - ``desc_ready``
      - clock to output, max
-     - 415.7
-     - 447.1
-     - 449.1
+     - 432.2
+     - 464.4
+     - 465.6
+     - 443.4
      - +33.4
    * - ``desc_ready``
      - clock to output, min
-     - 383.5
-     - 372.8
-     - 373.2
-     - -10.3
+     - 403.9
+     - 392.1
+     - 391.9
+     - 412.5
+     - -12.0
    * - ``flit_valid``
      - clock to output, max
-     - 415.8
-     - 447.1
-     - 449.2
-     - +33.4
+     - 412.1
+     - 443.3
+     - 444.5
+     - 423.4
+     - +32.4
    * - ``cpl_valid``
      - clock to output, max
-     - 424.4
-     - 456.1
-     - 458.1
-     - +33.7
+     - 439.9
+     - 472.5
+     - 473.5
+     - 451.0
+     - +33.6
    * - ``lane0_data[0]``
      - setup to ``lane_rclk0``
-     - 130.1
-     - 127.7
-     - 128.5
-     - -1.6
+     - 106.6
+     - 110.5
+     - 111.3
+     - 94.6
+     - +4.7
    * - ``lane0_data[0]``
      - hold to ``lane_rclk0``
-     - -46.2
-     - -42.1
-     - -40.7
-     - +5.5
+     - -32.0
+     - -35.4
+     - -33.0
+     - -49.0
+     - -1.0
    * - ``s_axi_awvalid``
      - setup to ``cfg_clk``
-     - 18.5
-     - 18.3
-     - 12.1
-     - -6.4
+     - 94.5
+     - 98.5
+     - 99.3
+     - 66.4
+     - +4.8
    * - ``s_axi_rvalid``
      - clock to output, max
-     - 432.6
-     - 468.7
-     - 469.5
-     - +36.9
+     - 433.5
+     - 467.1
+     - 466.9
+     - 444.7
+     - +33.4
 
 The clock-to-output arcs are written without the SDC's input drivers and without
 on-chip variation, because the chip's own drivers and cell derates apply to them
-as to any cell. The driver on the clock pin adds about 10 ps and the 5% derate
-about 21 ps, and with both put back the view is within 2 ps of the flat timing.
-The setup and hold arcs already hold the block's derates, since a cell derate
-does not reach check arcs (without derates the flat setup of ``desc_valid`` falls
-from 65.5 ps to 36.9 ps). Their setup is up to 9.7 ps larger than the flat
-timing needs, and their hold up to 5.5 ps smaller, so the chip should keep at
-least the block's 8 ps of hold uncertainty on these clocks.
+as to any cell. With both put back, the view is within 1.2 ps of the flat timing.
+The setup and hold arcs already hold most of the block's derates (without them
+the flat setup of ``desc_valid`` falls from 78.5 ps to 49.1 ps). Their setup is
+up to 4.8 ps smaller than the flat timing needs, and within 0.8 ps of it once the
+drivers and derates are put back. Their hold is 1.0 to 2.0 ps larger than the
+flat timing needs, but behind the drivers the lane hold reads 2.4 ps smaller, so
+the chip should keep at least the block's 8 ps of hold uncertainty on these
+clocks.
 
 The views hold the functional mode only, and ``test_clk`` has no arc in them.
 The reset inputs and ``scan_in`` carry setup arcs to the clocks of their
@@ -278,7 +293,7 @@ east edges and on M5 for the north and south edges, at least two tracks from its
 neighbour. The order below is the frozen one of the layout settings (the
 ``pin_order_*`` lists and ``lane_pin_split``): the patterns in turn, and the
 ports of one pattern in dictionary order, bit 0 first. Positions are the
-abstract's of run r08, in um from the die's south-west corner.
+abstract's of run r13, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +302,7 @@ abstract's of run r08, in um from the die's south-west corner.
      - Layer
      - Pins in order
      - Count
-     - Span (r08)
+     - Span (r13)
    * - west
      - M4
      - lane 0: ``lane0_data[0]`` to ``[15]``, ``lane_rclk0``, ``lane0_rst_n``, ``lane0_data[16]`` to ``[31]``, south to north
@@ -297,7 +312,7 @@ abstract's of run r08, in um from the die's south-west corner.
      - M4
      - lane 1, the same order
      - 34
-     - 98.412 to 101.580
+     - 98.796 to 101.964
    * - west
      - M4
      - lane 2, the same order
@@ -312,12 +327,12 @@ abstract's of run r08, in um from the die's south-west corner.
      - M4
      - ``flit_data[0]`` to ``[127]``, ``flit_valid``, ``cpl_data[0]`` to ``[63]``, ``cpl_ready``, ``cpl_valid``
      - 195
-     - 49.644 to 107.820
+     - 72.780 to 91.404
    * - south, west third
      - M5
      - ``desc_data[0]`` to ``[95]``, ``desc_ready``, ``desc_valid``, ``nack_data[0]`` to ``[23]``, ``nack_ready``, ``nack_valid``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[12]``, ``scan_out[0]`` to ``[12]``
      - 152
-     - 26.508 to 105.324
+     - 90.828 to 105.324
    * - south, middle
      - M5
      - ``test_clk``, ``core_clk``, ``core_rst_n``, west to east
@@ -327,12 +342,10 @@ abstract's of run r08, in um from the die's south-west corner.
      - M5
      - ``cfg_clk``, ``cfg_rst_n``, then the 106 ``s_axi_*`` ports
      - 108
-     - 26.508 to 105.324
+     - 95.052 to 105.324
 
-In the abstract of run r11 every group follows this order, and the read-back
-check passes on it. The views first read for these notes, labelled r08 here,
-were in fact built from a layout older than the frozen pin order: their east,
-south and north groups followed the placement, and the check failed on them. The supply pins are the M9 straps,
+In the abstract of run r13 every group follows this order, and the read-back
+check passes on it. The supply pins are the M9 straps,
 14 of VDD and 15 of VSS, 1.6 um wide at a pitch of 21.6 um per net across the
 whole core.
 
@@ -342,8 +355,8 @@ Routing layers
 The block routes signals on M2 to M7 (M1 holds only the cells' pins and rails),
 within the M1 to M7 of the specification. Above M7 there is only the power grid:
 M8 straps run east to west and M9 straps north to south, 1.6 um wide at 21.6 um
-per net, and the M9 straps are the supply pins. In the GDS of run r08 their
-shapes cover 13.4% of the outline on M8 and 14.4% on M9, so most of both layers
+per net, and the M9 straps are the supply pins. In the GDS of run r13 their
+shapes cover 13.3% of the outline on M8 and 14.4% on M9, so most of both layers
 is empty. The abstract, however, obstructs every layer from M1 to M9 over the
 whole outline, so a chip router sees no free track over the block and routes
 chip-level signals around it. Routing over the block on M8 or M9 would need an
@@ -375,8 +388,8 @@ RTL drives ``scan_out`` low and leaves ``scan_in`` and ``scan_en`` unconnected.
 Shift timing is budgeted at 0 to 3.0 ns of input and output delay against
 ``test_clk``. Only the shift mode is defined; there is no capture mode.
 
-In the routed layout of run r08, chains 0 to 6 hold 2,312 flops each and chain 7
-2,309, chain 8 (cfg) 60 and chains 9 to 12 (lanes) 308 each, 19,785 in all.
+In the routed layout of run r13, chains 0 to 6 hold 2,320 flops each and chain 7
+2,317, chain 8 (cfg) 60 and chains 9 to 12 (lanes) 308 each, 19,849 in all.
 ASAP7's scan flop has only an inverted output, and the stitching inverts at
 every flop, so a chain passes its data inverted when its length is odd: chain 7
 is the one that inverts. The own ``scan-shift`` check shifts a pattern through
@@ -389,7 +402,7 @@ the lanes 13.4 ps early on average, lane 0 21.4 ps).
 Power
 -----
 
-Measured by the sign-off command's power check on the routed block of run r08,
+Measured by the sign-off command's power check on the routed block of run r13,
 with the activity of the bench's workload run at 1.0 GHz on the final netlist
 (no glitches, since the simulation has no cell delays):
 
@@ -399,20 +412,22 @@ with the activity of the bench's workload run at 1.0 GHz on the final netlist
    * - Figure
      - Value
    * - total
-     - 125.4 mW
+     - 125.6 mW
    * - of which the macros' Liberty views
-     - 61.9 mW (2.8 mW a context bank, 5.5 mW a register file)
+     - 61.9 mW (run r08: 2.8 mW a context bank, 5.5 mW a register file)
    * - of which the macro budget that the specification adds
      - 30 mW (1.5 mW a bank, 2.0 mW a register file)
    * - leakage of the standard cells and macros
-     - 2.5 mW
+     - 2.6 mW
    * - static drop, ideal supplies on every M9 strap
-     - VSS 2.94%, VDD 2.37% (limit 3%)
+     - VDD 2.40%, VSS 2.32% (limit 3%)
 
 The macros' figures rest on the kit's abstract models and are estimates. The
 register files draw well over their 2.0 mW budget in those models, and the
-drop on VSS beside them is the block's worst; M7 straps every 10.8 um per net
-keep it under the limit. A chip grid that feeds the block through fewer points
+worst VSS drop (2.32%) lies at the remote-bitmap file ``u_scanner.u_remote``.
+The worst VDD drop (2.40%) lies at the core clock select ``u_core_clock_mux`` in
+the middle of the die. M7 straps every 10.8 um per net keep both under the
+limit. A chip grid that feeds the block through fewer points
 than every M9 strap should check its own drop on top of the block's.
 
 SRAM macro models
@@ -435,7 +450,7 @@ through them is an estimate until real macros replace them.
    * - ``fakeregfile_128x64``
      - 3 bitmap and pointer files, two clocks
      - LEF of 8.36 x 33.6 um with M4 pins, one Liberty file for every corner, no layout
-     - register-file timing, 5.5 mW a file, the worst drop (VSS 2.94%, run r08), 843 um² of macro area
+     - register-file timing, 5.5 mW a file, the worst VSS drop (2.32%, run r13), 843 um² of macro area
 
 Because one Liberty file serves all three corners, the SDC gives the macros' own
 delays 10% of derate each way. The GDS keeps both models as empty cells, placed
@@ -455,26 +470,26 @@ between views, on an outline that differs from the settings, and on a pin group
 out of its frozen order. It was seen to fail on a LEF with ``desc_valid``
 removed (the netlist, all three Liberty views and the GDS labels then each have
 one pin more than the abstract) and on a missing FF view. On the views of run
-r08 it gives:
+r13, built by ``make handoff`` in the clean clone of commit ``02e1170``, it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Read with
-     - Result (r08)
+     - Result (r13)
    * - ``minium_dbe.lef``
      - OpenROAD, after the kit's technology, cell and macro LEFs
-     - class BLOCK, 314.064 x 159.570 um as the outline; 594 signal pins, one shape each on its edge; VDD (14 straps) and VSS (15 straps) on M9; obstructions on M1 to M9 over the whole outline; lane and clock groups in the frozen order, east, south and north groups not
+     - class BLOCK, 314.064 x 159.570 um as the outline; 594 signal pins, one shape each on its edge; VDD (14 straps) and VSS (15 straps) on M9; obstructions on M1 to M9 over the whole outline; every pin group in the frozen order
    * - ``minium_dbe.v``
      - OpenROAD, linked against the kit's cell and macro LEFs
-     - 594 ports equal to the abstract's pins in name and direction; 91,831 cells, 19 macros at their frozen instance names, 134,345 fill and decap cells, 6,666 taps; 101 inputs reach no cell
+     - 594 ports equal to the abstract's pins in name and direction; 93,520 cells, 19 macros at their frozen instance names, 133,235 fill and decap cells, 6,666 taps; 101 inputs reach no cell
    * - ``minium_dbe_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - OpenSTA, one corner each, the cell placed in a wrapper
-     - 594 pin bits in 49 ports (17 buses) and the supplies VDD and VSS, equal to the abstract; 977 arcs at every corner (238 setup, 215 hold, 500 clock-to-output, and period, pulse width and clock tree paths for the six functional clocks); every budgeted port that reaches a cell has its arcs; all 250 outputs have a clock-to-output that falls from SS to TT to FF (``desc_ready`` 415.7, 297.8 and 231.3 ps at 5 fF)
+     - 594 pin bits in 49 ports (17 buses) and the supplies VDD and VSS, equal to the abstract; 977 arcs at every corner (238 setup, 215 hold, 500 clock-to-output, and period, pulse width and clock tree paths for the six functional clocks); every budgeted port that reaches a cell has its arcs; all 250 outputs have a clock-to-output that falls from SS to TT to FF (``desc_ready`` 432.2, 313.8 and 247.8 ps at 5 fF)
    * - ``minium_dbe.spef``
      - OpenSTA, on the netlist with the kit's SS libraries
-     - every net with a load annotated; 328 nets that only have their driver (unused carry and macro outputs) have none
+     - every net with a load annotated; 324 nets that only have their driver (unused carry and macro outputs) have none
    * - ``minium_dbe_func.sdc``
      - OpenSTA, on the netlist and SPEF, behind the tree
      - the 64 command lines of ``constraints/func.sdc``; the flat timing of the table above
@@ -497,14 +512,16 @@ Open items
 ----------
 
 * No capture mode is defined for scan.
-* The figures labelled r08 in the view tables come from views built before
-  run r08's layout. ``make check_views`` passed every step on the views of run
-  r11 (``make handoff`` from the layout of commit ``df826eb``); the tables were
-  not yet refreshed from that read.
 * The abstract obstructs M8 and M9 over the whole outline, though the grid
-  covers only 13.4% and 14.4% of them (run r08). Chip routing over the block
+  covers only 13.3% and 14.4% of them (run r13). Chip routing over the block
   needs a new abstract and a DRC check against the straps.
-* The Liberty views' hold arcs are up to 5.5 ps under the flat timing (run r08,
-  ``lane0_data[0]``), and their setup arcs up to 9.7 ps over it (``desc_valid``).
+* The Liberty views' setup arcs are up to 4.8 ps under the flat timing (run
+  r13, ``s_axi_awvalid``), and behind the SDC's drivers the lane hold arc is
+  2.4 ps under it (``lane0_data[0]``).
+* Hold at FF is +8.5 ps inside the block (run r13, a scan-chain step in bank 9).
+  Flat timing of a chip has read hold inside a block 4 to 6 ps worse than the
+  block alone, which would leave 2.5 to 4.5 ps.
+* The TT and FF views, the shift mode and the SPEF's values were not compared
+  with flat timing (Hand-off views).
 * The SRAM models have no layout, and every macro timing, power and drop figure
   is an estimate.

@@ -234,33 +234,33 @@ or a failing unmutated run fails the check.
 Results
 -------
 
-Every check ran on the routed layout of run r08 (``make own-checks`` on
-``build/layout/minium_dbe.def``, extracted with the kit's rules, 91,831 logic
-cells and 19,785 scan flops), at commit ``ed0d72b`` with the latency probe as
-changed after it (see above).
+Every check ran in ``make signoff`` of the release rebuild, run r13 (a clean
+clone of commit ``02e1170`` with an empty build folder), on its routed layout
+(``build/layout/minium_dbe.def``, extracted with the kit's rules, 93,520 logic
+cells and 19,849 scan flops).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Check
-     - Verdict on run r08
+     - Verdict on run r13
    * - ``gray-spread``
-     - PASS, worst bit 196.4 ps (limit 800), worst spread 47.1 ps (limit 150), 8 buses at SS, TT and FF
+     - PASS, worst bit 200.4 ps (limit 800), worst spread 58.6 ps (limit 150), 8 buses at SS, TT and FF
    * - ``clock-report``
-     - PASS, ``core_clk`` insertion 323.8 ps (limit 350) and worst skew 56.6 ps (limit 80) at SS; every lane tree under 16 ps of skew
+     - PASS, ``core_clk`` insertion 278.9 to 323.4 ps (limit 350) and skew 44.5 ps (limit 80) at SS, 33.4 ps at TT and 28.0 ps at FF; every lane tree under 14 ps of skew
    * - ``slvt-share``
-     - PASS, SLVT 2.0% (limit 25%), LVT 28.3%, RVT 69.7% of 91,831 logic cells
+     - PASS, SLVT 3.3% (limit 25%), LVT 28.4%, RVT 68.3% of 93,520 logic cells
    * - ``scan-shift``
-     - PASS, 13 chains hold all 19,785 scan flops and shift 64 bits each after their length (up to 2,376 cycles)
+     - PASS, 13 chains hold all 19,849 scan flops and shift 64 bits each after their length (up to 2,384 cycles)
    * - ``reset-xcheck``
      - PASS, 26,370 output samples known (RTL)
    * - ``reset-xcheck-netlist``
      - PASS, 26,370 output samples known (routed netlist)
    * - ``latency-figures``
-     - PASS, flit latency 6 cycles (limit 7), join latency without contention 9 to 10 cycles (limit 10): workload 9 cycles over 24 completions, skew 9 to 10 cycles over 49
+     - PASS, flit latency 6 cycles (limit 7), join latency without contention 9 to 10 cycles (limit 10)
    * - ``hand-mutants``
-     - PASS, 18 of 20 caught (bar 14): ``dbe_lane_rx`` 8 of 8, ``dbe_retire_scanner`` 10 of 12, in 6.5 minutes at commit ``840ca5b``. Survivors: R007 (reset of ``barrier_held`` dropped), which changes the scan order after a core reset but breaks no ordering rule, so only a cycle-exact check of the scan order would see it; and R057 (reset of ``s4_valid`` dropped), which we read as changing no output, since the one stale pass writes back reset values, but which has not been proved
+     - PASS, 19 of 20 caught (bar 14): ``dbe_lane_rx`` 8 of 8, ``dbe_retire_scanner`` 11 of 12, in 4.7 minutes. R007 (reset of ``barrier_held`` dropped) is caught by the case ``survivor_reset_scan_priority``. The survivor is R057 (reset of ``s4_valid`` dropped), which we read as changing no output, since the one stale pass writes back reset values; its proof did not close (see the verification document, Not covered)
 
 The same checks on run r05's routed layout (before the clock port and macro
 clock buffer changes) failed ``clock-report`` with ``core_clk`` insertion
