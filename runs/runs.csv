@@ -34,3 +34,13 @@ r11,place,005b3a2 synthesis (75385 cells),49.8,0.0,32.5,,,81705,13470.8,48087.8,
 r11,cts,005b3a2 synthesis (75385 cells),40.3,0.0,5.4,,,90229,14318.8,48087.8,55.3,0.9
 r11,route,005b3a2 synthesis (75385 cells),31.2,0.0,4.1,0,0,93560,14585.1,48087.8,55.9,1.1
 r11,final,005b3a2 synthesis (75385 cells),31.2,0.0,4.1,0,0,93560,14585.1,48087.8,55.9,0.1
+r12,floorplan,02e1170 synthesis (75385 cells),-1409.5,-251374.5,9.2,,,75366,12982.3,48087.8,52.5,0.1
+r12,place,02e1170 synthesis (75385 cells),49.8,0.0,32.5,,,81705,13470.8,48087.8,53.5,0.7
+r12,cts,02e1170 synthesis (75385 cells),45.7,0.0,9.5,,,90702,14342.0,48087.8,55.3,1.2
+r12,route,02e1170 synthesis (75385 cells),35.1,0.0,9.4,0,0,93520,14575.5,48087.8,55.8,0.9
+r12,final,02e1170 synthesis (75385 cells),35.1,0.0,9.4,0,0,93520,14575.5,48087.8,55.8,0.1
+r13,floorplan,02e1170 synthesis (75385 cells),-1409.5,-251374.5,9.2,,,75366,12982.3,48087.8,52.5,0.0
+r13,place,02e1170 synthesis (75385 cells),49.8,0.0,32.5,,,81705,13470.8,48087.8,53.5,0.6
+r13,cts,02e1170 synthesis (75385 cells),45.7,0.0,9.5,,,90702,14342.0,48087.8,55.3,0.9
+r13,route,02e1170 synthesis (75385 cells),35.1,0.0,9.4,0,0,93520,14575.5,48087.8,55.8,0.8
+r13,final,02e1170 synthesis (75385 cells),35.1,0.0,9.4,0,0,93520,14575.5,48087.8,55.8,0.1
