@@ -391,9 +391,10 @@ The single takes at a backlog of 48 in ``test=stall`` lose a plain completion
 with the scanner as it was before its credits were taken back on a take, and
 pass with the current one.
 
-The sign-off command's coverage check on this bench measured 99.25% of lines
-(931 of 938) and 98.17% of branches (376 of 383), as before the changes, against
-90% required. Gate simulation and the mutants were not run on this bench.
+In the whole sign-off of the release rebuild (run r13, commit ``02e1170``) the
+sign-off command's coverage check on this bench measured 99.26% of lines (942
+of 949) and 98.46% of branches (384 of 390), against 90% required, and its gate
+simulation and mutant checks passed on the same bench.
 
 Barrier starvation inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,8 +511,8 @@ Not covered
   of ``test=lane_reset`` they are checked to stay at 0, and after those faults
   only to be nonzero, since the words lost depend on the lane phases.
 - Counter saturation at all ones.
-- Three of the sign-off command's 30 drawn mutants survive (run r09, 27 of 30
-  against a bar of 26, 20 of 20 in control logic). Mutant 12 (``crc_error``
+- Three of the sign-off command's 30 drawn mutants survive (runs r09 and r13,
+  27 of 30 against a bar of 26, 20 of 20 in control logic). Mutant 12 (``crc_error``
   loses its reset) differs only in the first reset cycle, which a core reset of
   the specified 32 cycles or more never shows. Mutant 16 (lane 0's read-pointer
   Gray bit 0 stuck at 0) changes the full test only at an occupancy of 7 or 8,
