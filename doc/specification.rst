@@ -258,7 +258,8 @@ supply pins. The static drop budget is 3% per rail, with 1.5 mW for each context
 bank and 2.0 mW for each register file. The kit's register-file model draws 5.5
 mW, and the drop beside the register files went over 3% (run r05), so M7 straps
 were added at 10.8 um per net, half the M9 pitch, which brought the worst drop to
-2.94% (run r08).
+2.94% (run r08). With each macro clock buffer placed on a VSS strap, the worst
+drop is 2.40% on VDD and 2.32% on VSS (run r13).
 
 The ``core_clk`` tree starts at its root select just north of the south bank row
 and drives the registers, the sixteen banks and both clocks of each register
