@@ -13,7 +13,7 @@ register files.
 
 **Status: signed off.** The clean rebuild of commit `02e1170`, run r13 (a fresh
 clone with an empty build folder, `make signoff`), is SIGNOFF PASS with every own
-check passing, and `signoff/pending` is empty. The release run on the same build
+check passing, and no item is pending. The release run on the same build
 is also SIGNOFF PASS, its record check passing 22 of 22 items. The run record is `runs/r12_release.rst`.
 
 ## Targets and results
